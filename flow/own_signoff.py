@@ -47,19 +47,23 @@ def main():
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--synth-netlist", required=True)
     parser.add_argument("--clone-record", required=True)
+    parser.add_argument("--record", action="store_true")
     arguments = parser.parse_args()
     logs = Path(arguments.logs)
     logs.mkdir(parents=True, exist_ok=True)
     make = shlex.split(arguments.make) + ["--no-print-directory"]
 
     # SIGN-OFF COMMAND
-    status, seconds, lines = run(["signoff", "run", CONFIGURATION], logs / "signoff.log")
+    command = ["signoff", "run", CONFIGURATION]
+    if arguments.record:
+        command.append("--record")
+    status, seconds, lines = run(command, logs / "signoff.log")
     verdict = last(lines, r"^SIGNOFF [A-Z]+")
     signoff_result = "PASS" if verdict.startswith("SIGNOFF PASS") else "FAIL"
     if verdict.startswith("SIGNOFF OPEN") and status == 0:
         signoff_result = "OPEN"
     signoff_seconds = seconds
-    print(f"signoff run {CONFIGURATION}: {verdict or 'no verdict'} (exit {status}, {seconds:.0f} s)")
+    print(f"{' '.join(command)}: {verdict or 'no verdict'} (exit {status}, {seconds:.0f} s)")
 
     # OWN CHECKS
     # Each is a make target of its own, run on the final layout where it

@@ -46,7 +46,10 @@ own-cases:
 # MAKE itself and would start the whole sign-off.
 OWN_MAKE := $(MAKE)
 
+# RECORD=1 also writes the run's figures to runs/signoff.csv.
+RECORD ?=
+
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
 	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --logs $(LOGS) --summary $(REPORTS)/own_checks.txt \
 	  --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --synth-netlist $(BUILD)/1_synth.v \
-	  --clone-record $(REPORTS)/clone_record.txt
+	  --clone-record $(REPORTS)/clone_record.txt $(if $(RECORD),--record)
