@@ -202,3 +202,4 @@ clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/signoff.mk
+include flow/views.mk
