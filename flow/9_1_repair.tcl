@@ -54,7 +54,11 @@ foreach inst [$block getInsts] {
 # ones are legalized. Without that the legalizer undid the earlier mirroring
 # and moved the pins of two thirds of the nets.
 global_route -start_incremental
-repair_design
+
+# Sign-off's extraction read up to 0.26 ns more slew and 4 fF more load than
+# this estimate on pins that the repair had left just inside their limits,
+# so slew and capacitance are repaired to 80% of the limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 set locked {}
