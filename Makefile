@@ -123,12 +123,15 @@ timing: $(REPORTS)/5_3_timing_func_slow.txt
 
 # STAGE BALANCE
 # The lane stages after the bank read register, held to the specification's
-# 1.5 ns spread of worst arrivals on the placed database.
+# 1.5 ns spread of worst arrivals, on the placed database or, with BALANCE_DB
+# and BALANCE_SPEF, on the final layout.
 DETAILED := $(BUILD)/5_3_detail_place.odb
+BALANCE_DB ?= $(DETAILED)
+BALANCE_SPEF ?=
 
 stage-balance: $(DETAILED)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@INPUT=$(DETAILED) SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(LOGS)/stage_balance.log 2>&1; \
+	@INPUT=$(BALANCE_DB) SPEF=$(BALANCE_SPEF) SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(LOGS)/stage_balance.log 2>&1; \
 	status=$$?; \
 	grep -E "^(stage|E[0-9]-E[0-9]|Worst|spread|PASS|FAIL)" $(LOGS)/stage_balance.log | tee $(REPORTS)/stage_balance.txt; \
 	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(LOGS)/stage_balance.log; then tail -n 20 $(LOGS)/stage_balance.log; fi; \

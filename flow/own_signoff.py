@@ -74,7 +74,9 @@ def main():
          [r"^(PASS|FAIL):"]),
         ("lane-latency", "lane_latency", [f"LATENCY_DB={arguments.final_odb}"], [r"^(PASS|FAIL):"]),
         ("idle-power", "idle_power", [f"POWER_DB={arguments.final_odb}"], [r"^idle ratio", r"^FAIL:"]),
-        ("stage-balance", "stage_balance", [], [r"^spread", r"^FAIL:"]),
+        ("stage-balance", "stage_balance",
+         [f"BALANCE_DB={arguments.final_odb}", f"BALANCE_SPEF={Path(arguments.final_odb).with_name('final.spef')}"],
+         [r"^spread", r"^FAIL:"]),
         ("clock-report", "clock_report", [], [r"^(PASS|FAIL)"]),
         ("ci-flow", "floorplan", [], [r"^utilization", r"^FAIL:"]),  # floorplan and scan flops
     ]

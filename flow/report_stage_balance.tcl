@@ -6,9 +6,23 @@ read_liberty $cell_lib
 foreach lib $macro_libs {
   read_liberty $lib
 }
+
+# PARASITICS
+# On the final layout the clocks are propagated and the wires extracted, so an
+# arrival includes its launch clock's insertion delay.
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+  set clocking "propagated clocks, extracted wires"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set clocking "ideal clocks, placement estimates"
+}
 set block [ord::get_db_block]
 
 # STAGE REGISTERS
@@ -113,7 +127,7 @@ dict for {stage rule} $stages {
   }
   puts [cell [expr {[dict exists $stage_worst $stage] ? [dict get $stage_worst $stage] : ""}]]
 }
-puts "Worst setup arrival in ns at each stage's registers, slow corner, func mode, ideal clocks."
+puts "Worst setup arrival in ns at each stage's registers, slow corner, func mode, $clocking."
 
 # SPREAD
 if {[dict size $stage_worst] > 0} {
