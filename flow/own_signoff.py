@@ -104,7 +104,12 @@ def main():
     failed = [row[0] for row in rows if row[1] == "FAIL"]
     if signoff_result == "FAIL":
         failed.insert(0, "signoff")
-    table.append(f"FAIL: {', '.join(failed)}" if failed else "PASS: sign-off and every own check")
+    if failed:
+        table.append(f"FAIL: {', '.join(failed)}")
+    elif signoff_result == "OPEN":
+        table.append("OPEN: every own check passes, and sign-off fails only on its pending rows")
+    else:
+        table.append("PASS: sign-off and every own check")
     Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.summary).write_text("\n".join(table) + "\n")
     print("\n".join(table))
