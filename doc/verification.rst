@@ -41,7 +41,7 @@ Coverage and mutants
 
 At commit a241e92 the runs reach 99.75% of the RTL's lines and 99.16% of its branches. The lines not reached are two in ``dmas_finalize`` and the scan-mode arms of ``dmas_reset_sync``, which no functional run enters.
 
-The mutant draw catches 27 of 30 mutants over all modules and 17 of 20 in control logic. At commit e3e3609 seven survive, the six found first and one in finalize's saturation. Each was studied in a scratch copy of the RTL with the port traces of all ten runs compared against the real design.
+In the fifth whole sign-off run (runs/signoff_fifth.rst) the mutant draw caught 26 of 30 mutants over all modules and 17 of 20 in control logic. The tool set aside one more, at a bank's write enable, by its rule for RAM pins. Seven survive, the same seven as at commit e3e3609: the six found first and one in finalize's saturation. Each was studied in a scratch copy of the RTL with the port traces of all ten runs compared against the real design.
 
 .. list-table::
    :header-rows: 1
