@@ -82,4 +82,4 @@ Project checks
 Not run
 -------
 
-The hand-off views (``make views``) are not part of ``make signoff``. They were written once from the same layout, built in the working build folder, and the LEF and the three Liberty files passed their read-back checks.
+The hand-off views (``make views``) are not part of ``make signoff``. They were written once from the same layout, built in the working build folder, and the LEF and the three Liberty files passed their read-back checks. Those checks were seen to fail once each on a bad input in a scratch folder: a LEF cut short, a LEF with one pin removed and a wrong height, a Liberty cut short, a Liberty with one pin removed, and an empty Liberty.
