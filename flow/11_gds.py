@@ -28,7 +28,7 @@ for name in macros:
             gds_files.append(os.path.join(folder, "gds", name + ".gds"))
             break
     else:
-        sys.exit(f"no LEF for {name}")
+        raise RuntimeError(f"no LEF for {name}")
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
