@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work started, and a second set of cases was worked through it later. Each row gives the failing case found, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``) and are listed in the testbench section of the README.
+The plan was reviewed against the statement of work before design work started, and a second set of cases was worked through it later. Each row gives the failing case found, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their plusargs (``test=...``) and are listed in the verification notes (Verification, Bench runs).
 
 First review
 ------------
@@ -19,7 +19,7 @@ First review
      - Metal1 and Metal5 both run horizontally, so a rail gets a via only where a strap lies on it. In a 90 um gap between banks about 41 of 51 VDD rails float.
      - serious
      - Via stacks from the Metal1 rails to vertical TopMetal1 straps, at a pitch that puts two straps of each net over every gap. Metal5 straps stay over the SRAMs and join TopMetal1.
-     - the placed-design supply check in CI (``make ci-flow``), sign-off grid and ir, the power-grid picture in runs/
+     - the placed-design supply check in CI (``make ci-flow``), sign-off grid and ir, the power-grid picture runs/power_grid.png
    * - 2
      - ``s_axil_aresetn`` alone during pass 40 of a 4,096-signal tile returns count, shift and coefficients to defaults in mid-tile, masks every slot, and later writes get SLVERR while the engine stays busy.
      - serious
@@ -64,7 +64,7 @@ First review
      - The bank read margin is about 1.5 ns, not 1.8 ns, once the scan flop's setup and a realistic clock slew are counted.
      - minor
      - The budget is restated. The read register sits under B_DOUT, and B_CLK must not arrive later than the read register's clock.
-     - placed and routed timing of the bank read paths at the slow corner, in runs/
+     - placed and routed timing of the bank read paths at the slow corner (runs/placement_trial.rst, runs/signoff_fifth.rst)
 
 Second review
 -------------

@@ -108,6 +108,11 @@ gds: $(BUILD)/final.gds
 
 route: $(BUILD)/final.gds $(REPORTS)/10_timing.txt
 
+# POWER GRID PICTURE
+grid-picture: $(BUILD)/final.gds
+	@mkdir -p $(REPORTS)
+	@GDS=$(BUILD)/final.gds PICTURE=$(REPORTS)/power_grid.png $(KLAYOUT) -r flow/grid_picture.py
+
 # CLOCK REPORT
 # Skew and insertion of each clock's registers and the bank read clocks, at
 # both corners on the final layout.
