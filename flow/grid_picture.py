@@ -14,7 +14,8 @@ microns = round(1.0 / layout.dbu)
 # Only the top cell's own metal is read, so cells and SRAMs add nothing, but
 # the cuts sit in via cells below it. Metal5 also carries signal routes, so
 # only its shapes wider than 1.5 um (the straps over the SRAMs and the ring)
-# are kept. klayout exits 0 on SystemExit, so faults are raised as errors.
+# are kept. klayout exits 0 on sys.exit with a message, so faults are raised
+# as errors.
 grid = pya.Layout()
 grid.dbu = layout.dbu
 grid_top = grid.create_cell(top.name)
