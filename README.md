@@ -43,7 +43,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It takes about six minutes from an empty build folder.
 
-Other targets: `make timing` (the flow to detailed placement and its timing report), `make stage-balance`, `make placed-picture`, `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make views` (the hand-off views: LEF, Liberty at three corners, netlist, SPEF and SDC, described in doc/integration.rst), and `make signoff`, which rebuilds the layout, runs the whole sign-off and the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power, stage balance on the final layout, clock report, floorplan and scan check, clone record) and closes with their table in `build/flow/reports/own_checks.txt`. From a clean checkout it took 105 minutes with eight threads for detailed routing and four for the other stages (runs/signoff_fourth.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
+Other targets: `make timing` (the flow to detailed placement and its timing report), `make stage-balance`, `make placed-picture`, `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make views` (the hand-off views: LEF, Liberty at three corners, netlist, SPEF and SDC, described in doc/integration.rst), `make grid-picture` (the power grid of the final GDS), and `make signoff`, which rebuilds the layout, runs the whole sign-off and the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power, stage balance on the final layout, clock report, floorplan and scan check, clone record) and closes with their table in `build/flow/reports/own_checks.txt`. From a clean checkout it took 105 minutes with eight threads for detailed routing and four for the other stages (runs/signoff_fourth.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
 
 ## Contents
 
