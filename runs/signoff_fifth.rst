@@ -1,7 +1,7 @@
 Fifth whole sign-off run, signed off
 ====================================
 
-``make signoff RECORD=1`` was run in a fresh clone of commit 8a7d1b3 with an empty build folder. The RTL is the frozen RTL of ffebc6f. The flow differs from the fourth run only by commit 8421e6a (bank read and delay-stream registers held at their pins, slew and load repaired to 80% of the limits) and the stage balance measured on the final layout (340ff65). The pending list was empty. The run took 105 minutes: flow 49, sign-off 35, own checks about 20.
+``make signoff RECORD=1`` was run in a fresh clone of commit 8a7d1b3 with an empty build folder. The RTL is the frozen RTL of ffebc6f. The flow differs from the fourth run only by commit 8421e6a (bank read and delay-stream registers held at their pins, slew and load repaired to 80% of the limits) and the stage balance measured on the final layout (340ff65). The pending list was empty. The run took 99 minutes: flow 49, sign-off 35, own checks 15.
 
 ::
 
@@ -55,9 +55,9 @@ The record is not applicable in this run because ``--record`` wrote it. runs/sig
 
 The setup slack gained 0.11 ns because the read registers now sit under B_DOUT, where the bank read path has its least margin. The two placement holds added 83 mm of wire and 0.17 mW, most of it from the delay-stream registers, which now send their offsets from the west pins to lanes up to 1.9 mm away. The clk port registers' worst clock arrival is now ``s_axis_delay_tready_reg`` at 4.860 ns against a mean of 4.416 ns.
 
-The bank read paths, from B_CLK through B_DOUT to the read registers, have a worst slow-corner slack of 1.813, 2.426, 1.920, 1.789, 2.397 and 1.818 ns in lanes 0 to 5. These come from an OpenSTA session on the same layout in the working build folder (slow Liberty, functional SDC, the final SPEF), not from the sign-off run. In the worst one, lane 3, B_CLK arrives at 4.129 ns (late), B_DOUT[30] follows 7.813 ns later with the 5% derate, and the read register's clock arrives at 3.975 ns (early), with 0.380 ns of common-path pessimism returned.
+The bank read paths, from B_CLK through B_DOUT to the read registers, have a worst slow-corner slack of 1.813, 2.426, 1.920, 1.789, 2.397 and 1.818 ns in lanes 0 to 5. These come from an OpenSTA session (slow Liberty, functional SDC, the final SPEF) on the layout built from the same commit in the working build folder, not from the sign-off run. That layout differs from the run's only in the orientation of one clock buffer of ``s_axil_aclk`` and a few wires at it, and its sign-off hold slack was 0.03 ps larger. The stages therefore do not always repeat to the last shape, even at their pinned thread counts. In the worst one, lane 3, B_CLK arrives at 4.129 ns (late), B_DOUT[30] follows 7.813 ns later with the 5% derate, and the read register's clock arrives at 3.975 ns (early), with 0.380 ns of common-path pessimism returned.
 
-The power grid of this layout (``make grid-picture``, TopMetal1 straps in orange, Metal5 straps wider than 1.5 um in blue, SRAM outlines in grey) is runs/power_grid.png.
+The power grid of that layout (``make grid-picture``, TopMetal1 straps in orange, Metal5 straps wider than 1.5 um in blue, SRAM outlines in grey) is runs/power_grid.png.
 
 The mutant draw caught 26 of 30 and 17 of 20, with the seven survivors listed in the verification notes. The tool set aside one mutant of bank 3's write enable by its RAM rule and drew another.
 
@@ -86,4 +86,4 @@ Project checks
 Not run
 -------
 
-The hand-off views (``make views``) are not part of ``make signoff``. They were written once from the same layout, built in the working build folder, and the LEF and the three Liberty files passed their read-back checks. Those checks were seen to fail once each on a bad input in a scratch folder: a LEF cut short, a LEF with one pin removed and a wrong height, a Liberty cut short, a Liberty with one pin removed, and an empty Liberty.
+The hand-off views (``make views``) are not part of ``make signoff``. They were written once from the layout built from the same commit in the working build folder, and the LEF and the three Liberty files passed their read-back checks. Those checks were seen to fail once each on a bad input in a scratch folder: a LEF cut short, a LEF with one pin removed and a wrong height, a Liberty cut short, a Liberty with one pin removed, and an empty Liberty.

@@ -3,7 +3,7 @@ Fourth whole sign-off run, first from a clean checkout
 
 ``make signoff RECORD=1`` was run in a fresh clone of commit 86519e6 with an empty build folder (frozen RTL of ffebc6f, flow scripts as of 24195ff). It rebuilt every stage from synthesis to GDS, ran ``signoff run signoff/daisy_dmas.toml --record`` in full and then every project check. The whole run took 105 minutes (flow 46, sign-off 38, own checks 21).
 
-The layout came out identical to the last one built from the same scripts in the working build folder, on other cores: a partial sign-off run on a copy of that one (parasitics, slack, electrical, antenna, clocks) gave the same slacks and electrical misses to the last digit. The stages therefore repeat exactly at their pinned thread counts. Against the third run, whose layout predates the antenna rounds after the routed repair, the antenna misses are gone.
+The layout came out identical to the last one built from the same scripts in the working build folder, on other cores: a partial sign-off run on a copy of that one (parasitics, slack, electrical, antenna, clocks) gave the same slacks and electrical misses to the last digit. The stages repeated exactly here (the fifth run's pair differed in one clock buffer's orientation). Against the third run, whose layout predates the antenna rounds after the routed repair, the antenna misses are gone.
 
 ::
 
