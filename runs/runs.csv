@@ -7,3 +7,4 @@ RTL freeze,ffebc6f,floorplan,,,,,,394902,rtl_freeze.rst
 third whole sign-off,71e3bec,GDS and full sign-off,+0.929,0,+0.016,0,0,618928,signoff_third.rst
 fourth whole sign-off: make signoff from a clean checkout,86519e6,GDS and full sign-off (SIGNOFF OPEN),+0.929,0,+0.016,0,0,618966,signoff_fourth.rst
 fifth whole sign-off: make signoff from a clean checkout,8a7d1b3,GDS and full sign-off (SIGNOFF PASS),+1.039,0,+0.029,0,0,621096,signoff_fifth.rst
+sixth whole sign-off: make signoff from a clean checkout against the record,ff4fa6b,GDS and full sign-off (SIGNOFF PASS with record),+1.039,0,+0.029,0,0,621096,signoff_sixth.rst

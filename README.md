@@ -8,7 +8,7 @@ The picture is the routed layout of the fifth whole sign-off run (written by the
 
 ## Status
 
-The design is **signed off**. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). `make signoff` from a clean checkout of commit 8a7d1b3 rebuilt the layout from synthesis to GDS, and `signoff run signoff/daisy_dmas.toml` gave SIGNOFF PASS in both modes at every corner, with every project check passing (runs/signoff_fifth.rst). Figures below come from that run unless a row names another, and the pending list is empty.
+The design is **signed off**. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). `make signoff` from a clean checkout of commit 8a7d1b3 rebuilt the layout from synthesis to GDS, and `signoff run signoff/daisy_dmas.toml` gave SIGNOFF PASS in both modes at every corner, with every project check passing (runs/signoff_fifth.rst). A second run from a clean checkout of ff4fa6b, compared with that run's record, passed again with the same figures (runs/signoff_sixth.rst). Figures below come from the fifth run unless a row names another, and the pending list is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
