@@ -35,7 +35,7 @@ Notes on the views:
 - Only the functional mode is modelled. ``scan_en`` and ``scan_mode`` have pins but no arcs, and must be held low in functional mode.
 - Ports that the interface notes define as unused (bit 7 of each delay byte, delay bytes 6 and 7, address bits 1:0) or constant (bit 0 of BRESP and RRESP, RDATA 31:16) have pins but no arcs.
 - VDD and VSS appear in the Liberty as plain pins, without ``pg_pin`` groups. The netlist has no supply ports.
-- The SDC files need the sign-off command's ``sdc.tcl`` helper, because the port budgets are referred to the mean clock arrival at the port registers. They serve the block on its own, not as chip-level constraints.
+- The SDC files source the procedures in the sign-off command's ``sdc.tcl``, because the port budgets are referred to the mean clock arrival at the port registers. They serve the block on its own, not as chip-level constraints.
 
 Placement and pins
 ------------------

@@ -1,7 +1,7 @@
 Second whole sign-off run
 =========================
 
-The RTL of commit ffebc6f (lane broadcast registers with a reset) was rebuilt by the flow from synthesis to GDS in build/flow (routing and repair scripts as committed in 766c670 and b396379), and a copy of its netlist, database and GDS was judged by ``signoff run`` in full (6 cores, 25 minutes). The verdict was SIGNOFF FAIL with 26 checks passed and 4 failed: slack, clocks, electrical and record. The build was made in the shared build folder, not from a clean checkout.
+The RTL of commit ffebc6f (lane broadcast registers with a reset) was rebuilt by the flow from synthesis to GDS in build/flow (routing and repair scripts as committed in 766c670 and b396379), and a copy of its netlist, database and GDS was judged by ``signoff run`` in full (6 cores, 25 minutes). The verdict was SIGNOFF FAIL with 26 checks passed and 4 failed: slack, clocks, electrical and record. The build was made in the working build folder, not from a clean checkout.
 
 Figures
 -------

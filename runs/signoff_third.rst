@@ -1,7 +1,7 @@
 Third whole sign-off run
 ========================
 
-The same frozen RTL (ffebc6f) was rebuilt from scan stitching on, with the scan chains ending on reset flops (0c50dcb) and a repair stage on the routed database (flow/9_1_repair.tcl, committed in 9e30830). A copy of the netlist, database and GDS was judged by ``signoff run`` in full (8 cores, about 40 minutes, the DRC alone 33 minutes). As before, the layout was built in the shared build folder, not from a clean checkout.
+The same frozen RTL (ffebc6f) was rebuilt from scan stitching on, with the scan chains ending on reset flops (0c50dcb) and a repair stage on the routed database (flow/9_1_repair.tcl, committed in 9e30830). A copy of the netlist, database and GDS was judged by ``signoff run`` in full (8 cores, about 40 minutes, the DRC alone 33 minutes). As before, the layout was built in the working build folder, not from a clean checkout.
 
 .. list-table::
    :header-rows: 1
