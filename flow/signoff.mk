@@ -39,6 +39,22 @@ own-cases:
 	$(call fails,own_lane_latency_skip,INPUT=$(DETAILED) OUTPUT=$(CASES)/own_lane_latency_skip.odb $(OPENROAD) tests/cases/own_lane_latency_skip.tcl && INPUT=$(CASES)/own_lane_latency_skip.odb $(OPENROAD) flow/own_lane_latency.tcl,lane 3: a path of 8 edges)
 	$(call fails,own_idle_power_ungated,INPUT=$(DETAILED) OUTPUT=$(CASES)/own_idle_power_ungated.odb $(OPENROAD) tests/cases/own_idle_power_ungated.tcl && python3 flow/own_idle_power.py --db $(CASES)/own_idle_power_ungated.odb --sdc $(FUNC_SDC) --work $(OWN)/cases/idle_power_ungated,is over the 15.0% limit)
 
+# FRAME AT THE TILE LIMIT
+# The bench's run test=frame reads a frame of 512 tiles and the model's pixel stream for it from
+# files that tb/frame_streams.py writes, so it runs here on the RTL and not in the sign-off bench.
+FRAME := build/frame
+
+.PHONY: frame-bench frame-cases
+
+frame-bench:
+	$(call own_check,frame_bench,python3 tb/frame_run.py --work $(FRAME)/rtl)
+
+frame-cases: CASES := $(FRAME)/cases
+frame-cases:
+	$(call fails,frame_tlast_511,patch -s -o - rtl/dmas_fir.sv tests/cases/frame_tlast_511.patch > $(CASES)/frame_tlast_511.sv && python3 tb/frame_run.py --work $(CASES)/frame_tlast_511 --rtl $(filter-out rtl/dmas_fir.sv,$(RTL)) $(CASES)/frame_tlast_511.sv,last beat of the frame has TUSER 65535 and TLAST 0)
+	$(call fails,frame_finalize_ready,patch -s -o - rtl/dmas_finalize.sv tests/cases/frame_finalize_ready.patch > $(CASES)/frame_finalize_ready.sv && python3 tb/frame_run.py --work $(CASES)/frame_finalize_ready --rtl $(filter-out rtl/dmas_finalize.sv,$(RTL)) $(CASES)/frame_finalize_ready.sv,first frame after rst_n: tile 0 pixel latency 36 cycles)
+	$(call fails,frame_gate_out,patch -s -o - rtl/daisy_dmas.sv tests/cases/frame_gate_out.patch > $(CASES)/frame_gate_out.sv && python3 tb/frame_run.py --work $(CASES)/frame_gate_out --rtl $(filter-out rtl/daisy_dmas.sv,$(RTL)) $(CASES)/frame_gate_out.sv,first frame after rst_n: tile 0 pixel latency 36 cycles)
+
 # SIGN-OFF
 # The command judges the final layout in full, then every own check runs on
 # it, and the table of their results goes to $(REPORTS)/own_checks.txt.
