@@ -187,6 +187,7 @@ test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci_signoff || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
+	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \
 	mkdir -p $(LOGS); \
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) > $(LOGS)/signoff_early.log 2>&1; \
 	tail -n 15 $(LOGS)/signoff_early.log; \
