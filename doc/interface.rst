@@ -315,6 +315,7 @@ Pixel stream
 - The pixels of a frame leave in order of *t* and then *p*, 128 beats a tile, with TLAST on each tile's last pixel and TUSER = 128 t + p.
 - TREADY may be held low for any number of cycles. The engine then stops taking delay words in the first pass of the tile after next, at the first pixel whose buffer entry has not yet been drained, and no pixel is lost or repeated.
 - ``BUSY`` clears within four ``clk`` cycles after the frame's last pixel is accepted, so a read of ``STATUS`` whose AR handshake comes later returns it clear.
+- While TREADY is high, a tile's first pixel is offered (TVALID high) 36 cycles after the edge that accepts the tile's last delay word. In the first frame after either reset it takes 37 cycles, because finalize's input is not ready in the first cycle that its gated clock runs after the reset. The later tiles of that frame keep the extra cycle as long as each tile's drain follows the one before without a gap, as back-to-back single-pass tiles do. From the next frame on it is 36 cycles again. A low TREADY only adds to these figures.
 
 Stalls and boundaries
 ~~~~~~~~~~~~~~~~~~~~~
