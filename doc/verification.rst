@@ -36,6 +36,35 @@ Each run is named by its plusargs. The clock period comes from ``+period_ns``, a
 
 The lane latency is asserted in the RTL (``daisy_dmas``), so every run checks it.
 
+Frame at the tile limit
+-----------------------
+
+The run ``test=frame`` takes one frame at the ``FRAME_TILES`` limit of 512 tiles. The signal count is 1, so every tile is one pass and the frame lasts about 525,500 cycles. ``tb/frame_streams.py`` draws the windows and delay words from a fixed seed (every delay byte random, masked lanes, bit 7 and bytes 6 and 7 included), runs them through the model and writes the streams and the model's pixel stream into the build folder. The bench drives them with both inputs always valid and the pixel stream always ready. Every one of the 65,536 beats is compared with the model's TDATA, TUSER and TLAST and with the bench's own reference, and the run counts 512 beats with TLAST and a last beat with TUSER 65,535 and TLAST.
+
+The run needs about 10 MB of generated files, which the sign-off bench could take only as committed data, and the command would repeat its 555,000 cycles on both netlists from four starts and for every mutant. It therefore runs on the RTL alone, as ``make frame-bench``, which ``make test`` runs and ``make signoff`` runs after the sign-off command. On one thread the model takes 2 s, the Verilator build 40 s and the run 4 s.
+
+After the large frame the run measures the pixel latency that the interface notes give, on five more frames: later frames of one and of two passes a tile, a later frame with gaps on both inputs, and the first frames after ``rst_n`` and after ``s_axil_aresetn``. It requires 37 cycles for tile 0 of each first frame after a reset, 36 or 37 for the other tiles of that frame, and 36 for every tile of a later frame. The design gives 37 for all 512 tiles of the first frame, 37 for both tiles of the single-pass frame after ``rst_n``, 37 and then 36 for the two-pass frame after ``s_axil_aresetn``, and 36 in every later frame.
+
+``make frame-cases`` runs the same on three patched copies of the RTL, and each must fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - message
+   * - ``frame_tlast_511``
+     - ``dmas_fir`` drops TLAST on tile 511
+     - last beat of the frame has TUSER 65535 and TLAST 0
+   * - ``frame_finalize_ready``
+     - ``dmas_finalize`` resets ``in_ready`` high
+     - first frame after rst_n: tile 0 pixel latency 36 cycles
+   * - ``frame_gate_out``
+     - ``u_gate_out`` enabled throughout
+     - first frame after rst_n: tile 0 pixel latency 36 cycles
+
+Note that the ``frame_finalize_ready`` copy still gives 37 cycles after the power-up reset. The simulator starts every flop at zero, so the core reset is low from time zero and gives no falling edge, and the registers behind the stopped ``u_gate_out`` keep their initial zero until that clock first runs. With random initial values (``+verilator+rand+reset+2``) the copy gives 36 there as well.
+
 Coverage and mutants
 --------------------
 
@@ -63,7 +92,7 @@ In the fifth whole sign-off run (runs/signoff_fifth.rst) the mutant draw caught 
    * - ``dmas_finalize`` ``increment_5`` stuck at 1 in the overflow test
      - nothing: it changes the result only where the quotient is already 32,767, and saturation then gives 32,767 with or without the increment
 
-The interface notes fix neither the pixel latency nor the drain's use of free cycles, so no port check can tell the last three from the design. They stay listed here as survivors.
+The interface notes give the pixel latency, and the two survivors at ``u_gate_out`` and at finalize's ``in_ready`` change exactly that figure: the first frame after a reset offers its first pixel after 36 cycles instead of 37. The frame run fails on copies that behave like them (``frame_gate_out`` and ``frame_finalize_ready`` above), but it is not among the runs that the mutant draw repeats, so the sign-off command still counts both as survivors. The read in a first pass changes only the drain's use of free cycles, which the interface notes leave free.
 
 Not checked by the bench
 ------------------------
@@ -71,4 +100,4 @@ Not checked by the bench
 - Stage balance, clock gating and power, which the flow's own scripts measure.
 - The exact latencies of B and R and the exact cycle at which ``BUSY`` clears (it is read five or more cycles after the last pixel).
 - Scan mode and the scan ports, which a scan shift simulation on the final netlist covers.
-- ``FRAME_TILES`` between 261 and 512.
+- ``FRAME_TILES`` above 260 and the pixel latency on the netlists. The frame run checks both on the RTL alone.
