@@ -1,36 +1,104 @@
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow fast typ
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LISTING := $(REPORTS)/handoff.txt
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner)))
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(HANDOFF_VIEWS:%=%.lib) $(HANDOFF_VIEWS:%=%.sdc)
 
-HANDOFF := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
+VOLTAGE_slow := 1.08
+VOLTAGE_typ := 1.20
+VOLTAGE_fast := 1.32
 
-.PHONY: views
+ODB_PYTHON := taskset -c $(FLOW_CPUS) openroad -python -no_init -exit
+STA := taskset -c $(FLOW_CPUS) sta -no_init -no_splash -threads 4 -exit
+
+# A view's stem is MODE_CORNER.
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: handoff views handoff-cases
+
+# FINAL LAYOUT
+# The layout is hashed into a stamp rather than named as a prerequisite, so
+# that make handoff never starts a flow stage. make signoff builds it first.
+LAYOUT_ODB := $(BUILD)/final.odb
+LAYOUT_GDS := $(BUILD)/final.gds
+LAYOUT_NETLIST := $(BUILD)/final.v
+LAYOUT_SPEF := $(BUILD)/final.spef
+
+$(STAMPS)/handoff: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LAYOUT_ODB) $(LAYOUT_GDS) $(LAYOUT_NETLIST) $(LAYOUT_SPEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# LAYOUT, NETLIST AND PARASITICS
+$(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff
+	@mkdir -p $(@D)
+	cp $(LAYOUT_GDS) $@
+
+$(HANDOFF)/$(DESIGN).v: $(STAMPS)/handoff
+	@mkdir -p $(@D)
+	cp $(LAYOUT_NETLIST) $@
+
+$(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff
+	@mkdir -p $(@D)
+	cp $(LAYOUT_SPEF) $@
 
 # ABSTRACT
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/12_abstract.tcl
-	@mkdir -p $(@D)
-	$(call run,12_abstract,INPUT=$< LEF=$@ $(PINNED) flow/12_abstract.tcl)
-	@grep -E "^(PASS|FAIL)" $(LOGS)/12_abstract.log
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff flow/12_abstract.tcl flow/13_handoff_lef.py flow/13_check_lef.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run,12_abstract,INPUT=$(LAYOUT_ODB) LEF=$(HANDOFF_WORK)/$(DESIGN).abstract.lef $(PINNED) flow/12_abstract.tcl)
+	$(call run,13_handoff_lef,$(ODB_PYTHON) flow/13_handoff_lef.py --odb $(LAYOUT_ODB) --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --output $@)
+	$(call run,13_check_lef,$(ODB_PYTHON) flow/13_check_lef.py --odb $(LAYOUT_ODB) --lef $@)
+	@grep -E "^(PASS|FAIL)" $(LOGS)/13_check_lef.log
 
 # TIMING MODELS
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(FUNC_SDC) flow/12_views.tcl flow/kit.tcl
-	@mkdir -p $(@D)
-	$(call run,12_views_$*,INPUT=$< SPEF=$(BUILD)/final.spef SDC=$(FUNC_SDC) CORNER=$* LIBERTY=$@ $(PINNED) flow/12_views.tcl)
-	@grep -E "^(PASS|FAIL|typ:)" $(LOGS)/12_views_$*.log
+$(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff flow/12_views.tcl flow/13_handoff_liberty.py flow/13_check_liberty.tcl flow/kit.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run,12_views_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
+	  MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
+	  RAW=$(HANDOFF_WORK)/$*.raw.lib LIBERTY=$@ $(PINNED) flow/12_views.tcl)
+	$(call run,13_check_liberty_$*,INPUT=$(LAYOUT_ODB) LIBERTY=$@ VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
+	  SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc $(PINNED) flow/13_check_liberty.tcl)
+	@grep -E "^(PASS|FAIL)" $(LOGS)/13_check_liberty_$*.log
 
-# NETLIST, PARASITICS AND CONSTRAINTS
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+# CONSTRAINTS
+# Each mode and corner gets its own SDC with the port delays as numbers. It is
+# read back by OpenSTA on the hand-off netlist and parasitics alone, and its
+# port slacks must equal those of the committed SDC on the final layout.
+$(HANDOFF)/$(DESIGN)_%.sdc: $(STAMPS)/handoff flow/13_handoff_sdc.tcl flow/13_check_sdc.tcl flow/13_port_slacks.tcl flow/kit.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run,13_handoff_sdc_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
+	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl)
+	$(call run,13_check_sdc_$*,CORNER=$(call view_corner,$*) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef \
+	  SDC=$@ REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt $(STA) flow/13_check_sdc.tcl)
+	@sed -n '/^group/,$$p' $(LOGS)/13_check_sdc_$*.log | tee $(REPORTS)/handoff_sdc_$*.txt
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
+# HAND-OFF SET
+# Every view present and not empty, the copies equal to the layout's own
+# files, and the listing with sizes and checksums in $(HANDOFF_LISTING).
+handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+	@python3 flow/13_handoff_list.py --folder $(HANDOFF) --manifest $(DESIGN).sha256 --listing $(HANDOFF_LISTING) \
+	  --copy $(DESIGN).gds=$(LAYOUT_GDS) --copy $(DESIGN).v=$(LAYOUT_NETLIST) --copy $(DESIGN).spef=$(LAYOUT_SPEF) \
+	  $(HANDOFF_FILES)
 
-$(VIEWS)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+views: handoff
 
-# HAND-OFF VIEWS
-views: $(HANDOFF)
-	@ls -l $(wildcard $(HANDOFF))
+# BAD VIEWS
+# Each read-back check must fail on a view that its case in tests/cases spoils,
+# and say why. The constraints are checked against the slow corner's own slacks.
+define sdc_check
+CORNER=slow NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef SDC=$(1) REFERENCE=$(HANDOFF_WORK)/func_slow.slacks.txt $(STA) flow/13_check_sdc.tcl
+endef
+
+handoff-cases: handoff
+	@mkdir -p $(CASES)
+	$(call fails,handoff_lef_antenna,python3 tests/cases/handoff_lef_antenna.py $(HANDOFF)/$(DESIGN).lef $(CASES)/handoff_lef_antenna.lef && $(ODB_PYTHON) flow/13_check_lef.py --odb $(LAYOUT_ODB) --lef $(CASES)/handoff_lef_antenna.lef,s_axis_delay_tvalid has no ANTENNAGATEAREA)
+	$(call fails,handoff_liberty_supply,python3 tests/cases/handoff_liberty_supply.py $(HANDOFF)/$(DESIGN)_func_slow.lib $(CASES)/handoff_liberty_supply.lib && INPUT=$(LAYOUT_ODB) LIBERTY=$(CASES)/handoff_liberty_supply.lib VOLTAGE=$(VOLTAGE_slow) SDC=$(FUNC_SDC) $(PINNED) flow/13_check_liberty.tcl,m_axis_pixel_tlast has no related_ground_pin)
+	$(call fails,handoff_sdc_budget,python3 tests/cases/handoff_sdc_budget.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_budget.sdc && $(call sdc_check,$(CASES)/handoff_sdc_budget.sdc),s_axis_delay_. in setup: worst slack)
+	$(call fails,handoff_sdc_unmatched,python3 tests/cases/handoff_sdc_unmatched.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_unmatched.sdc && $(call sdc_check,$(CASES)/handoff_sdc_unmatched.sdc),port 's_axis_sample_tredy' not found)
+	$(call fails,handoff_sdc_unconstrained,python3 tests/cases/handoff_sdc_unconstrained.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_unconstrained.sdc && $(call sdc_check,$(CASES)/handoff_sdc_unconstrained.sdc),missing set_output_delay)
+	$(call fails,handoff_listing_truncated,python3 tests/cases/handoff_listing_truncated.py $(HANDOFF) $(CASES)/handoff_listing_truncated && python3 flow/13_handoff_list.py --folder $(CASES)/handoff_listing_truncated --manifest $(DESIGN).sha256 --listing $(CASES)/handoff_listing_truncated.txt --copy $(DESIGN).gds=$(LAYOUT_GDS) $(HANDOFF_FILES),$(DESIGN).gds differs from $(LAYOUT_GDS))
