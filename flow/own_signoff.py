@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--synth-netlist", required=True)
     parser.add_argument("--clone-record", required=True)
+    parser.add_argument("--handoff-listing", required=True)
     parser.add_argument("--record", action="store_true")
     arguments = parser.parse_args()
     logs = Path(arguments.logs)
@@ -79,6 +80,7 @@ def main():
          [r"^spread", r"^FAIL:"]),
         ("clock-report", "clock_report", [], [r"^(PASS|FAIL)"]),
         ("ci-flow", "floorplan", [], [r"^utilization", r"^FAIL:"]),  # floorplan and scan flops
+        ("handoff", "handoff", [], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
     ]
     rows = []
     for target, key, variables, patterns in checks:
@@ -101,6 +103,14 @@ def main():
     for name, result, seconds, figure, key in rows:
         listed = " (listed in signoff/pending)" if result == "FAIL" and key in pending else ""
         table.append(f"{name:<14} {result:<6} {seconds:>6.0f}s  {figure}{listed}")
+
+    # Hand-off set, listed only when this run's views passed their checks
+    handoff = next(row for row in rows if row[0] == "handoff")
+    listing = Path(arguments.handoff_listing)
+    if handoff[1] == "PASS" and listing.is_file():
+        files = listing.read_text().splitlines()
+        table.append(f"hand-off set: {len(files)} files, each with its size in bytes and its sha256")
+        table += [f"  {line}" for line in files]
     failed = [row[0] for row in rows if row[1] == "FAIL"]
     if signoff_result == "FAIL":
         failed.insert(0, "signoff")

@@ -69,7 +69,7 @@ RECORD ?=
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
 	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --logs $(LOGS) --summary $(REPORTS)/own_checks.txt \
 	  --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --synth-netlist $(BUILD)/1_synth.v \
-	  --clone-record $(REPORTS)/clone_record.txt $(if $(RECORD),--record); \
+	  --clone-record $(REPORTS)/clone_record.txt --handoff-listing $(HANDOFF_LISTING) $(if $(RECORD),--record); \
 	status=$$?; \
 	$(OWN_MAKE) --no-print-directory frame-bench || status=1; \
 	exit $$status
