@@ -74,7 +74,10 @@ puts [format "%-16s %-3s %-5s %10s %10s" group way check final handoff]
 foreach line [port_slacks] {
   set key [lrange $line 0 2]
   set slack [lindex $line 3]
-  set expected [expr {[dict exists $final $key] ? [dict get $final $key] : "missing"}]
+  set expected missing
+  if {[dict exists $final $key]} {
+    set expected [dict get $final $key]
+  }
   puts [format "%-16s %-3s %-5s %10s %10s" {*}$key $expected $slack]
   if {$slack eq $expected} continue
   if {![string is double -strict $slack] || ![string is double -strict $expected] || abs($slack - $expected) > 0.001} {
