@@ -6,36 +6,90 @@ Daisy-DMAS integration notes
 Hand-off views
 --------------
 
-``make views`` writes the set into ``build/flow/views/`` from the final database:
+``make handoff`` writes the hand-off set into ``build/flow/handoff/`` from the final layout, and ``make signoff`` runs it once the layout is built. Every view is read back before the set is accepted, and the sign-off summary (``build/flow/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - made by
+   * - ``daisy_dmas.gds``
+     - the layout
+     - a copy of ``build/flow/final.gds``
    * - ``daisy_dmas.lef``
-     - abstract with every signal pin and the VDD and VSS pins, written by ``write_abstract_lef``
-   * - ``daisy_dmas_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, from the extracted parasitics and propagated clocks
+     - abstract with every signal pin, the VDD and VSS pins and the antenna areas of the signal pins
+     - ``write_abstract_lef``, then ``flow/13_handoff_lef.py``
+   * - ``daisy_dmas_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``
+     - timing models of the functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs -55 C)
+     - ``write_timing_model``, then ``flow/13_handoff_liberty.py``
+   * - ``daisy_dmas_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - the same for the scan shift mode
+     - as above
    * - ``daisy_dmas.v``
-     - the final netlist
+     - the final netlist, with fill and antenna diode cells
+     - a copy of ``build/flow/final.v``
    * - ``daisy_dmas.spef``
      - the parasitics of the final layout
-   * - ``daisy_dmas.func.sdc``, ``daisy_dmas.shift.sdc``
-     - the block's constraints of each mode
-   * - ``build/flow/final.gds``
-     - the layout, written by ``make gds``
+     - a copy of ``build/flow/final.spef``
+   * - ``daisy_dmas_func_slow.sdc`` and the five others
+     - constraints of one mode at one corner, with every port delay as a number
+     - ``flow/13_handoff_sdc.tcl``
+
+The LEF, every Liberty view and every SDC begin with a comment that names the scripts that wrote them and the sha256 of the layout database that they were written from. The GDS, netlist and SPEF are byte copies of the layout's own files.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners in one session the fast view took the slow corner's clock-to-output delays, which would hide hold misses at the chip level.
 
-Notes on the views:
-
-- The timing models carry no on-chip variation, and setup and hold are single values that ignore the input slew. The chip applies its own derates on top.
+- The models carry no on-chip variation. ``write_timing_model`` gives the same arcs with and without the SDC's 5% derates, and setup and hold are single values that ignore the input slew. The chip applies its own derates on top.
 - The models are written without the SDC's port driving cell, because ``write_timing_model`` would otherwise count the driver's delay into every arc. The chip's own drivers are timed in its context.
-- Only the functional mode is modelled. ``scan_en`` and ``scan_mode`` have pins but no arcs, and must be held low in functional mode.
-- Ports that the interface notes define as unused (bit 7 of each delay byte, delay bytes 6 and 7, address bits 1:0) or constant (bit 0 of BRESP and RRESP, RDATA 31:16) have pins but no arcs.
-- VDD and VSS appear in the Liberty as plain pins, without ``pg_pin`` groups. The netlist has no supply ports.
-- The SDC files source the procedures in the sign-off command's ``sdc.tcl``, because the port budgets are referred to the mean clock arrival at the port registers. They serve the block on its own, not as chip-level constraints.
+- VDD and VSS are ``pg_pin`` groups (primary power and primary ground) with a ``voltage_map`` of the corner's supply and 0 V, and every signal pin names them as its related power and ground pins. The netlist has no supply ports.
+- The cell area is the macro's outline, 4,271,724 um2. ``write_timing_model`` gives the sum of the cell areas, which a floorplan cannot use.
+- Ports that the interface notes define as unused (bit 7 of each delay byte, delay bytes 6 and 7, address bits 1:0) or constant (bit 0 of BRESP and RRESP, RDATA 31:16) have pins but no arcs. ``scan_en`` and ``scan_mode`` have pins but no arcs in either mode, because each mode holds them constant.
+
+The scan chains appear in both modes. Setup and hold on ``scan_in`` and clock-to-output on ``scan_out`` are already in the functional views, since the kit's scan flops put no condition on the setup and hold checks of their scan input. The shift views differ in the resets: with ``scan_mode`` high the core reset bypasses its synchronizer, so ``rst_n`` gets a setup arc to ``clk`` that the functional views do not have. The chip times its shift mode with the shift views.
+
+Constraints
+~~~~~~~~~~~
+
+The committed SDC counts the port budgets from the mean clock arrival at the port registers, through the procedures of the sign-off command (``at_mean_arrival``), which the chip does not have. The hand-off SDC gives each port delay as a number instead. An input delay is the committed budget plus the clock's arrival at the register that ``at_mean_arrival`` chose, and an output delay is the budget minus that arrival. OpenSTA takes the late arrival for ``-max`` delays and the early one for ``-min``, and so does the hand-off SDC. The arrivals differ between corners, so there is one SDC for each mode and corner. Its header names the reference register of each clock and both arrivals. The clocks are propagated, and every other constraint is that of the committed SDC.
+
+These constraints time the block on its own, as its sign-off does. They are not chip-level constraints.
+
+LEF antenna areas
+~~~~~~~~~~~~~~~~~
+
+- ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``, as in the kit's cell LEF) is the sum of the gate areas of every cell pin on the port's net inside the block.
+- ``ANTENNADIFFAREA`` is the diffusion area of the cell pin that drives the net, plus that of any ``sg13g2_antennanp`` diode on it.
+- Both are given on the layer of the pin's own shapes, Metal2 on the south edge and Metal3 on the west and east edges. A pin whose net reaches both gets both.
+- The 26 inputs that the block does not read connect to no cell and carry no antenna value.
+- The LEF gives no partial metal areas, so the chip's antenna check counts only its own wiring up to the pin.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read by
+     - fails on
+   * - LEF
+     - OpenROAD's LEF reader, beside the final database
+     - a reader warning, a size other than the die's, a port without a pin or shape or with another use, a missing supply pin, an antenna area that differs from the layout's by more than 0.0001 um2 or lies on another layer
+   * - Liberty
+     - OpenSTA
+     - any warning, a port without a pin, a clock without setup, hold and clock-to-output arcs, a missing ``pg_pin`` or ``voltage_map``, a supply at another voltage, a signal pin without both related pins
+   * - SDC
+     - a fresh OpenSTA session with only the kit's Liberty, the hand-off netlist, SPEF and that SDC
+     - any warning or error while these are read, an unconstrained endpoint or a port without a delay other than the two resets (which keep their ``set_max_delay`` bound), a port group's worst setup or hold slack more than 1 ps from the committed SDC's on the final layout
+   * - the set
+     - ``flow/13_handoff_list.py``
+     - a missing or empty file, a file that is not part of the set, a GDS, netlist or SPEF that differs from the layout's own file
+
+The port groups of the SDC check are ``s_axis_sample_*``, ``s_axis_delay_*``, ``m_axis_pixel_*``, ``s_axil_*``, ``scan_*`` and ``rst_n``, each from its inputs to registers and from registers to its outputs. Both slacks of each group are written to ``build/flow/reports/handoff_sdc_MODE_CORNER.txt``. They differ by at most 0.1 ps, the rounding of the written delays. ``make handoff-cases`` sees every check fail once on a view spoiled by its case in ``tests/cases/``.
 
 Placement and pins
 ------------------
