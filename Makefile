@@ -163,6 +163,14 @@ define fails
 	@echo "$(1): fails as it should ($(3))"
 endef
 
+# A good input must pass and print its line.
+define passes
+	@mkdir -p $(CASES)
+	@if ! { $(2); } > $(CASES)/$(1).log 2>&1; then tail -n 20 $(CASES)/$(1).log; echo "$(1): the check failed a good input"; exit 1; fi
+	@grep -q "$(3)" $(CASES)/$(1).log || { tail -n 20 $(CASES)/$(1).log; echo "$(1): passed without '$(3)'"; exit 1; }
+	@echo "$(1): passes as it should ($(3))"
+endef
+
 define edited
 INPUT=$(CHECKED) OUTPUT=$(CASES)/$(1).odb $(OPENROAD) tests/cases/$(1).tcl && INPUT=$(CASES)/$(1).odb $(OPENROAD) flow/$(2).tcl
 endef
@@ -173,6 +181,8 @@ flow-cases: $(CHECKED) $(DETAILED)
 	$(call fails,flow_rotated_bank,$(call edited,flow_rotated_bank,check_macros),has orientation R90)
 	$(call fails,flow_floating_supply,$(call edited,flow_floating_supply,check_supply),VDDARRAY! is not on VDD)
 	$(call fails,flow_plain_flop,$(call edited,flow_plain_flop,check_floorplan),flops are not scan flops)
+	$(call fails,flow_latch,$(call edited,flow_latch,check_floorplan),latches in the design: 1)
+	$(call passes,flow_hold_cells,$(call edited,flow_hold_cells,check_floorplan),latches 0)
 	$(call fails,flow_pin_side,$(call edited,flow_pin_side,check_floorplan),s_axis_sample_tvalid is not on the west edge)
 	$(call fails,flow_clone_unmatched,INPUT=$(CHECKED) OUTPUT=$(CASES)/flow_clone_unmatched.odb $(OPENROAD) tests/cases/flow_clone_unmatched.tcl && INPUT=$(CASES)/flow_clone_unmatched.odb SDC=$(FUNC_SDC) RECORD=$(CASES)/flow_clone_unmatched.txt OUTPUT=$(CASES)/flow_clone_unmatched.clone.odb $(OPENROAD) flow/clone.tcl,word_strobe matches no register)
 	$(call fails,flow_stage_limit,INPUT=$(DETAILED) SDC=$(FUNC_SDC) LIMIT=0.1 $(OPENROAD) flow/report_stage_balance.tcl,over the 0.10 ns limit)

@@ -17,6 +17,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set plain_flops {}
+set latches {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -31,11 +32,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+  if {[string match sg13g2_*df* [$master getName]]} {
     incr flops
     if {[$master getName] ne "sg13g2_sdfrbpq_1"} {
       lappend plain_flops [$inst getName]
     }
+  }
+
+  # Latches are sg13g2_dlh* and sg13g2_dll*. The hold delay cells,
+  # sg13g2_dlygate*, share the prefix sg13g2_dl and are not latches.
+  if {[string match {sg13g2_dl[hl]*} [$master getName]]} {
+    lappend latches [$inst getName]
   }
 }
 
@@ -185,9 +192,12 @@ foreach net {VDD VSS} {
 }
 
 # SCAN
-puts "flops $flops, without scan [llength $plain_flops]"
+puts "flops $flops, without scan [llength $plain_flops], latches [llength $latches]"
 if {[llength $plain_flops] > 0} {
   lappend faults "[llength $plain_flops] flops are not scan flops, such as [lindex $plain_flops 0]"
+}
+if {[llength $latches] > 0} {
+  lappend faults "latches in the design: [llength $latches], such as [lindex $latches 0]"
 }
 
 foreach fault $faults {
