@@ -6,9 +6,12 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 WINDOWS = ("idle", "busy")
+CORNERS = ("slow", "typ", "fast")
+CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 SCOPE = "daisy_dmas_tb/dut"
 MIN_ANNOTATED = 95.0
 
@@ -57,6 +60,8 @@ def prepare(arguments, work):
     models = [sram / f"{name}.v" for name in design["macros"]]
     models += [sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     inputs.update({f"memory model {path.name}": path for path in models})
+    if arguments.spef:
+        inputs["parasitics"] = Path(arguments.spef)
     missing = [f"{what} ({path})" for what, path in inputs.items() if not path.is_file()]
     if missing:
         raise Miss("missing input: " + ", ".join(missing))
@@ -64,8 +69,12 @@ def prepare(arguments, work):
     # A copy of the database keeps the run whole while the flow rewrites its own
     database = work / "design.odb"
     shutil.copyfile(inputs["database"], database)
+    parasitics = None
+    if arguments.spef:
+        parasitics = work / "design.spef"
+        shutil.copyfile(inputs["parasitics"], parasitics)
     period = design["clocks"][0]["period_ns"]
-    return design, bench, workload[0].split() + [f"+period_ns={period}"], database, inputs, models
+    return design, bench, workload[0].split() + [f"+period_ns={period}"], database, parasitics, inputs, models
 
 
 def build(design, bench, database, inputs, models, work):
@@ -180,43 +189,127 @@ def rewrite_vcd(raw, fixed):
 
 
 # POWER
-def power(work, database, sdc):
-    results = {}
-    seconds = 0.0
+# Every corner reads the same two activity files. The three corners of a
+# window run side by side, one thread each.
+def session(work, database, parasitics, sdc, corner, window):
+    report = work / f"{window}_{corner}_power.json"
+    report.unlink(missing_ok=True)
+    log = work / f"{window}_{corner}_power.log"
+    run(["openroad", "-no_init", "-threads", "1", "-exit", "flow/own_idle_power.tcl"], log, 3600,
+        {"INPUT": str(database), "SPEF": str(parasitics or ""), "SDC": sdc, "CORNER": corner, "THREADS": "1",
+         "VCD": str(work / f"{window}_activity.vcd"), "SCOPE": SCOPE, "REPORT": str(report)})
+    text = log.read_text(errors="replace")
+    annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
+    if not annotated or not unannotated:
+        raise Miss(f"no activity annotation report in {log}")
+    if not report.is_file():
+        raise Miss(f"no power report from {log}")
+    groups = json.loads(report.read_text())
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
+        if group not in groups or "total" not in groups[group]:
+            raise Miss(f"the power report {report} has no {group} total")
+    views = re.findall(r"^SRAM view (missing )?\S*_((?:slow|typ|fast)_\w+)\.lib$", text, re.M)
+    cells = re.search(r"^cell view \S*sg13g2_stdcell_(\w+)\.lib$", text, re.M)
+    wires = "parasitics read from" if parasitics else "parasitics estimated"
+    if not cells or not views or not re.search(f"^{wires}", text, re.M):
+        raise Miss(f"no view lines or no '{wires}' line in {log}")
+    pins = int(annotated.group(1)) + int(unannotated.group(1))
+    figures = {
+        "clock": groups["Clock"]["total"] * 1e3,
+        "register": groups["Sequential"]["total"] * 1e3,
+        "logic": groups["Combinational"]["total"] * 1e3,
+        "macro": None if any(missing for missing, _ in views) else groups["Macro"]["total"] * 1e3,
+        "annotated": 100.0 * int(annotated.group(1)) / pins if pins else 0.0,
+        "cell view": cells.group(1),
+        "sram view": ", ".join(sorted({view for _, view in views})),
+        "sram missing": sorted({view for missing, view in views if missing}),
+    }
+    figures["cells"] = figures["clock"] + figures["register"] + figures["logic"]
+    return figures
+
+
+def power(work, database, parasitics, sdc):
+    results = {corner: {} for corner in CORNERS}
+    started = time.time()
     for window in WINDOWS:
-        report = work / f"{window}_power.json"
-        report.unlink(missing_ok=True)
-        log = work / f"{window}_power.log"
-        seconds += run(["openroad", "-no_init", "-threads", "4", "-exit", "flow/own_idle_power.tcl"], log, 3600,
-                       {"INPUT": str(database), "SDC": sdc, "VCD": str(work / f"{window}_activity.vcd"), "SCOPE": SCOPE,
-                        "REPORT": str(report)})
-        text = log.read_text(errors="replace")
-        annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
-        unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
-        if not annotated or not unannotated:
-            raise Miss(f"no activity annotation report in {log}")
-        if not report.is_file():
-            raise Miss(f"no power report from {log}")
-        groups = json.loads(report.read_text())
-        for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
-            if group not in groups or "total" not in groups[group]:
-                raise Miss(f"the power report {report} has no {group} total")
+        with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+            jobs = {corner: pool.submit(session, work, database, parasitics, sdc, corner, window) for corner in CORNERS}
+            for corner, job in jobs.items():
+                results[corner][window] = job.result()
         (work / f"{window}_activity.vcd").unlink()
-        pins = int(annotated.group(1)) + int(unannotated.group(1))
-        results[window] = {
-            "clock": groups["Clock"]["total"] * 1e3,
-            "register": groups["Sequential"]["total"] * 1e3,
-            "logic": groups["Combinational"]["total"] * 1e3,
-            "macro": groups["Macro"]["total"] * 1e3,
-            "annotated": 100.0 * int(annotated.group(1)) / pins if pins else 0.0,
-        }
-        results[window]["cells"] = sum(results[window][part] for part in ("clock", "register", "logic"))
-    return results, seconds
+    return results, time.time() - started
+
+
+# REPORT
+def ratio(figures):
+    if figures["busy"]["cells"] <= 0:
+        return float("inf")
+    return 100.0 * figures["idle"]["cells"] / figures["busy"]["cells"]
+
+
+def report(arguments, plusargs, windows, results, seconds, limit):
+    print(f"netlist of {arguments.db}, workload run {' '.join(plusargs)}")
+    print(f"build {seconds[0]:.0f} s, simulation {seconds[1]:.0f} s, power {seconds[2]:.0f} s")
+    for window in WINDOWS:
+        start, end = windows[window]
+        print(f"{window} window {start} to {end} ns")
+    if arguments.spef:
+        print(f"parasitics from {arguments.spef}, propagated clocks")
+    else:
+        print("no SPEF, parasitics estimated from placement, ideal clocks")
+    print()
+
+    print(f"{'corner':<7} {'cell view':<16} SRAM view")
+    for corner in CORNERS:
+        figures = results[corner]["idle"]
+        sram = "missing " + figures["sram view"] if figures["sram missing"] else figures["sram view"]
+        print(f"{corner:<7} {figures['cell view']:<16} {sram}")
+    print()
+
+    print(f"{'corner':<7} {'window':<7} {'clock mW':>9} {'registers mW':>13} {'logic mW':>9} {'cells mW':>9} "
+          f"{'SRAMs mW':>9} {'annotated':>10} {'idle ratio':>11}")
+    for corner in CORNERS:
+        for window in WINDOWS:
+            figures = results[corner][window]
+            macro = "missing" if figures["macro"] is None else f"{figures['macro']:.4f}"
+            share = f"{ratio(results[corner]):.2f}%" if window == "idle" else ""
+            print(f"{corner:<7} {window:<7} {figures['clock']:>9.4f} {figures['register']:>13.4f} "
+                  f"{figures['logic']:>9.4f} {figures['cells']:>9.4f} {macro:>9} {figures['annotated']:>9.1f}% "
+                  f"{share:>11}".rstrip())
+    print()
+
+    # ESTIMATES
+    print("Every figure is an estimate. The activity comes from a zero-delay simulation of the netlist, which has "
+          "no glitches, so the logic column is low most of all.")
+    if arguments.spef:
+        print("The wire loads come from that SPEF, which has one extraction corner, at all three corners.")
+    else:
+        print("No SPEF was given, so the wire loads are placement estimates and the clocks are ideal, without the "
+              "clock tree's slews.")
+    present = [results[corner]["idle"]["sram view"] for corner in CORNERS
+               if not results[corner]["idle"]["sram missing"]]
+    print(f"The SRAM column rests on the SRAM Liberty's own power model and takes no part in the ratio. "
+          f"SRAM views exist at {', '.join(present) or 'no corner'}.")
+    for corner in CORNERS:
+        missing = results[corner]["idle"]["sram missing"]
+        if missing:
+            print(f"The {CORNER_NAMES[corner]} corner has no SRAM view at {', '.join(missing)}, "
+                  f"so its SRAM column is missing.")
+    for corner in CORNERS:
+        figures = results[corner]["idle"]
+        if not figures["sram missing"] and figures["sram view"] != figures["cell view"]:
+            print(f"The {CORNER_NAMES[corner]} corner pairs the cells at {figures['cell view']} with the SRAMs at "
+                  f"{figures['sram view']}, the nearest SRAM view.")
+    print(f"The verdict is taken on the typical corner's ratio, and the slow and fast ratios must hold the same "
+          f"{limit:.1f}% limit too.")
+    print()
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
+    parser.add_argument("--spef")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
@@ -225,45 +318,40 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        design, bench, plusargs, database, inputs, models = prepare(arguments, work)
+        design, bench, plusargs, database, parasitics, inputs, models = prepare(arguments, work)
         build_seconds = build(design, bench, database, inputs, models, work)
         windows, run_seconds = simulate(work, plusargs)
-        results, power_seconds = power(work, database, arguments.sdc)
+        results, power_seconds = power(work, database, parasitics, arguments.sdc)
     except Miss as miss:
         print(f"FAIL: {miss}")
         return 1
 
-    print(f"netlist of {arguments.db}, workload run {' '.join(plusargs)}, typical corner, macros aside")
-    print(f"build {build_seconds:.0f} s, simulation {run_seconds:.0f} s, power {power_seconds:.0f} s")
-    print(f"{'window':<7} {'from ns':>10} {'to ns':>10} {'cells mW':>9} {'clock':>7} {'register':>9} {'logic':>7} "
-          f"{'macro mW':>9} {'annotated':>10}")
-    for window in WINDOWS:
-        start, end = windows[window]
-        figures = results[window]
-        shares = [100.0 * figures[part] / figures["cells"] if figures["cells"] > 0 else 0.0
-                  for part in ("clock", "register", "logic")]
-        print(f"{window:<7} {start:>10} {end:>10} {figures['cells']:>9.4f} {shares[0]:>6.1f}% {shares[1]:>8.1f}% "
-              f"{shares[2]:>6.1f}% {figures['macro']:>9.4f} {figures['annotated']:>9.1f}%")
+    limit = arguments.limit
+    report(arguments, plusargs, windows, results, (build_seconds, run_seconds, power_seconds), limit)
 
     faults = []
-    for window in WINDOWS:
-        if results[window]["annotated"] < MIN_ANNOTATED:
-            faults.append(f"the {window} activity annotates {results[window]['annotated']:.1f}% of the pins, "
-                          f"under {MIN_ANNOTATED:.0f}%")
-    if results["busy"]["cells"] <= 0:
-        faults.append("the busy window has no standard-cell power")
-        ratio = float("inf")
-    else:
-        ratio = 100.0 * results["idle"]["cells"] / results["busy"]["cells"]
-    print(f"idle ratio {ratio:.2f}% ({results['idle']['cells']:.4f} mW idle against {results['busy']['cells']:.4f} mW "
-          f"busy), limit {arguments.limit:.1f}%")
-    if ratio > arguments.limit:
-        faults.append(f"the idle ratio of {ratio:.2f}% is over the {arguments.limit:.1f}% limit")
+    for corner in CORNERS:
+        for window in WINDOWS:
+            annotated = results[corner][window]["annotated"]
+            if annotated < MIN_ANNOTATED:
+                faults.append(f"the {window} activity annotates {annotated:.1f}% of the pins at the "
+                              f"{CORNER_NAMES[corner]} corner, under {MIN_ANNOTATED:.0f}%")
+        if results[corner]["busy"]["cells"] <= 0:
+            faults.append(f"the busy window has no standard-cell power at the {CORNER_NAMES[corner]} corner")
+    typical = results["typ"]
+    others = ", ".join(f"{ratio(results[corner]):.2f}% {corner}" for corner in CORNERS if corner != "typ")
+    print(f"idle ratio {ratio(typical):.2f}% at the typical corner ({typical['idle']['cells']:.4f} mW idle against "
+          f"{typical['busy']['cells']:.4f} mW busy), {others}, limit {limit:.1f}%")
+    for corner in CORNERS:
+        if ratio(results[corner]) > limit:
+            faults.append(f"the idle ratio of {ratio(results[corner]):.2f}% at the {CORNER_NAMES[corner]} corner "
+                          f"is over the {limit:.1f}% limit")
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults:
         return 1
-    print(f"PASS: idle standard-cell power is {ratio:.2f}% of the workload's")
+    print(f"PASS: idle standard-cell power is {ratio(typical):.2f}% of the workload's at the typical corner, "
+          f"and every corner holds the {limit:.1f}% limit")
     return 0
 
 

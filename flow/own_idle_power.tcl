@@ -1,7 +1,7 @@
 source [file dirname [info script]]/kit.tcl
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-foreach name {INPUT SDC VCD SCOPE REPORT} {
+foreach name {INPUT SDC VCD SCOPE REPORT CORNER} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -12,30 +12,52 @@ foreach path [list $::env(INPUT) $::env(SDC) $::env(VCD)] {
   }
 }
 
-# TYPICAL CORNER
-set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_db $::env(INPUT)
-read_liberty $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach name $macro_names {
-  read_liberty $kit_lib/sg13g2_sram/lib/${name}_typ_1p20V_25C.lib
+# CORNER VIEWS
+# One corner a session. The kit has no fast SRAM view at -40 C, so the fast
+# corner pairs the cells at -40 C with the SRAMs at -55 C.
+set corner_views [dict create \
+  slow {slow_1p08V_125C slow_1p08V_125C} \
+  typ {typ_1p20V_25C typ_1p20V_25C} \
+  fast {fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $corner_views $::env(CORNER)]} {
+  error "unknown corner $::env(CORNER)"
 }
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+lassign [dict get $corner_views $::env(CORNER)] cell_view sram_view
 
-# PARASITICS
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+read_db $::env(INPUT)
+set corner_cell_lib $platform/lib/sg13g2_stdcell_$cell_view.lib
+if {![file exists $corner_cell_lib]} {
+  error "missing cell view $corner_cell_lib"
+}
+read_liberty $corner_cell_lib
+puts "cell view $corner_cell_lib"
+
+# A missing SRAM view leaves its macros without power, and the report says so.
+foreach lib $macro_libs {
+  set corner_macro_lib [string map [list $sram_corner $sram_view] $lib]
+  if {[file exists $corner_macro_lib]} {
+    read_liberty $corner_macro_lib
+    puts "SRAM view $corner_macro_lib"
+  } else {
+    puts "SRAM view missing $corner_macro_lib"
   }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  puts "parasitics extracted from the routed wires"
+
+# PARASITICS
+# The final layout's SPEF goes with propagated clocks. Without one the wires
+# are estimated from placement and the clocks stay ideal.
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$extracted} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$extracted} {
+  read_spef $::env(SPEF)
+  puts "parasitics read from $::env(SPEF), propagated clocks"
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
-  puts "parasitics estimated from placement"
+  puts "parasitics estimated from placement, ideal clocks"
 }
 
 # ACTIVITY

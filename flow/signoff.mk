@@ -7,6 +7,7 @@ FINAL_NETLIST := $(BUILD)/final.v
 FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v $(wildcard $(FINAL_NETLIST))
 LATENCY_DB ?= $(DETAILED)
 POWER_DB ?= $(DETAILED)
+POWER_SPEF ?= $(wildcard $(POWER_DB:.odb=.spef))
 
 .PHONY: four-state lane-latency idle-power own-cases signoff
 
@@ -29,8 +30,9 @@ lane-latency:
 	$(call own_check,lane_latency,INPUT=$(LATENCY_DB) $(OPENROAD) flow/own_lane_latency.tcl)
 
 # IDLE POWER
+# The power reads the SPEF written beside the database where there is one.
 idle-power:
-	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) --sdc $(FUNC_SDC) --work $(OWN)/idle_power)
+	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) --work $(OWN)/idle_power)
 
 # BAD INPUTS
 own-cases:
