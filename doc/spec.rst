@@ -281,7 +281,19 @@ Four root-level gates (``dmas_clock_gate``, the kit's scan clock gate) sit near 
 
 Each gate is enabled by its own unit's pending work, never by ``BUSY``. The sequencer, the stream handshake registers, the register file's control and the synchronizers stay ungated. Synthesis adds leaf gates for enabled registers. Every gate's test enable is driven by ``scan_en``, so every chain shifts through gated registers.
 
-The block is idle when it is configured and started, waiting for a tile with both input streams empty and nothing left to drain. Only the trunk of the clock tree, the gates and the ungated control registers toggle then. The idle standard-cell power must stay within 15% of the figure for the sustained workload.
+The block is idle when it is configured and started, waiting for a tile with both input streams empty and nothing left to drain. Only the clock network above the gates and the ungated part below the root toggle then: the trunk, the four root gates and their buffers, the root buffer of the ungated registers with its taps, branch and delay buffers, the ``s_axil_aclk`` tree, and the ungated control registers. The idle standard-cell power must stay within 15% of the figure for the sustained workload.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin stands in the east gap of the south row, away from the middle of the registers. Its trunk runs to the clock root at the channel's centre (x = 1,100 um, mid-height, west of the accumulator SRAM), where the four root gates and one buffer for the ungated registers stand together. Each root gate drives a single buffer beside it, because the gate is a small cell.
+
+- Below each root buffer the loads are split into groups no wider than 350 um, and each group hangs on a tap buffer at its centre. The taps are reached by a tree that halves them along their longer spread, with a buffer at the centre of each half. Clock wires longer than 350 um are buffered.
+- Synthesis gives one leaf gate to each enable, and some enables serve registers in every lane. A leaf gate whose registers span more than 300 um is copied once for each group of its registers, and each copy stands at its group's centre.
+- The tree builder builds only the short trees below the taps and the leaf gates.
+- Every ``clk`` register is then brought up to the latest one by delay buffers. They are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once.
+- Each SRAM clock pin joins the deepest tree net that all of its port registers share, so B_CLK never arrives after its read registers.
+- The ``s_axil_aclk`` tree is short, and a chain of buffers at its root brings its insertion delay to within 0.3 ns of ``clk``'s.
 
 Scan
 ----
@@ -341,9 +353,11 @@ The core is sized for 54% utilization, counting the macros and the synthesized c
 
 - The banks stand in two rows of three. The south row (lanes 0 to 2, west to east) sits on the core's bottom edge, mirrored about the x axis so that its pins face north. The north row (lanes 3 to 5) sits on the top edge with its pins facing south. The channel between the rows, about 1,000 um high, holds all the logic.
 - A row of three banks is 2,056.5 um plus two gaps. The gaps are sized from the south pins (about 124 pins at the 0.48 um Metal2 pitch need about 60 um), so about 70 um each. Only Metal5 crosses an SRAM, so the gaps carry the south pins and every north-south route. No macro is turned by 90 degrees, because the pins are vertical Metal2 stubs.
-- Each lane lies against its bank's pin edge, with the read register under B_DOUT.
+- Each lane lies against its bank's pin edge. The lane's 32 bank read registers stand in the first row beside the bank, each centred on its B_DOUT pin, and are held there while the rest of the design is legalized. The bank read has the least margin of any path (about 1.5 ns after the SRAM's clock-to-output), so its wire is kept to the row's height.
+- The 43 registers that take the delay stream's pins (TDATA, TVALID and the TREADY register) stand in the rows at their west pins and are held there in the same way. Placed freely, they moved towards their lanes, where they were clocked up to 0.5 ns after the mean of the port registers and missed hold from the input. The offsets now cross the channel after the register instead, up to 1.9 mm to the farthest lane.
+- Together the two holds cost 83 mm of wire and 0.17 mW of the workload's power, most of it in the delay-stream offsets, and gained 0.11 ns of setup slack on the bank reads (fifth whole sign-off run).
 - The stream registers, the fill's beat bus and the sequencer sit at the channel's west end and the tree at its centre. The accumulator SRAM lies in the east half of the channel at mid-height with its pins facing south, the accumulator logic under its pins, and finalize and the filter east of it, next to the pixel pins.
-- The register file and the clock root sit where the south pins enter through a gap.
+- The register file sits where the south pins enter through the west gap. The clock root stands at the channel's centre, reached by a trunk from the ``clk`` pin in the east gap (Clock tree below).
 - The half select, slot, signal index and word strobe fan out from the sequencer to six lanes up to 2 mm apart. They are cloned per lane after global placement, and the clone record lists each clone with its slack before and after.
 
 Four or five lanes do not fit this floorplan at 54% utilization and 1.25:1 (at five lanes the core is about 2,140 um wide against a 2,196 um row), and seven lanes need an eighth macro in the channel. Another lane count needs a floorplan of its own, reviewed before it is taken.

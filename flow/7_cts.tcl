@@ -37,20 +37,216 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LEAF GATE SPLIT
+# Synthesis gives one gate to each enable, and several enables serve registers
+# in every lane, so a gate's registers can lie 1.5 mm apart. Such a gate is
+# copied once for each group of its registers, split at the widest gap until
+# no group spans more than 300 um, and each copy is placed at its group's
+# centre. The tree above then does the long distribution, and each gate drives
+# a short local tree.
+set dbu_um [expr {double($dbu)}]
+proc sink_span {sinks axis} {
+  set values [lsort -real [lmap sink $sinks {lindex $sink $axis}]]
+  return [expr {[lindex $values end] - [lindex $values 0]}]
+}
+proc split_sinks {sinks limit} {
+  set axis [expr {[sink_span $sinks 1] > [sink_span $sinks 2] ? 1 : 2}]
+  if {[sink_span $sinks $axis] <= $limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_sinks [lrange $sorted $cut end] $limit]]
+}
+set gate_master [[ord::get_db] findMaster $clock_gate]
+set split_gates 0
+set gate_copies 0
+foreach gate [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $clock_gate ? [$inst getName] : [continue]}}]] {
+  if {[string match u_gate_* $gate]} continue
+  set inst [$block findInst $gate]
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach load [$output getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend sinks [list $load [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
+  }
+  set groups [split_sinks $sinks 300.0]
+  set index 0
+  foreach group $groups {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block $gate_master ${gate}_split_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_split_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set load [lindex $sink 0]
+        $load disconnect
+        $load connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation [expr {int($centre_x * $dbu)}] [expr {int($centre_y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  if {$index > 1} {
+    incr split_gates
+  }
+}
+puts "leaf gates split: $split_gates, copies added: $gate_copies"
+
+# CLOCK ROOT
+# The clock root stands at the channel's centre, west of the accumulator SRAM,
+# the middle of the registers. The four root gates and one buffer for the
+# ungated part stand there, fed by a trunk from the clk pin.
+set core [$block getCoreArea]
+set root_x [expr {int(1100.0 * $dbu)}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_count 0
+proc place_buffer {name x y input} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set root_gates {}
+set offset 0
+foreach gate {u_gate_fill u_gate_lane u_gate_accum u_gate_out} {
+  set inst [$block findInst $gate.u_cell]
+  $inst setLocation $root_x [expr {int($root_y + $offset * 3.78 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend root_gates $inst
+  incr offset
+}
+set ungated_net [place_buffer clock_root_ungated $root_x [expr {$root_y - 3.78 * $dbu}] $clock_net]
+foreach load [$clock_net getITerms] {
+  if {[$load isOutputSignal]} continue
+  set inst [$load getInst]
+  if {[lsearch -exact $root_gates $inst] >= 0 || [$inst getName] eq "clock_root_ungated"} continue
+  $load disconnect
+  $load connect $ungated_net
+}
+
+# REGIONAL TAPS
+# Below each root gate, and below the ungated root, the loads are split into
+# groups no wider than 350 um, and each group hangs on a tap buffer at its
+# centre. The tree builder then builds only the short trees below the taps.
+# A root gate drives a single buffer beside it, because the gate is a small
+# cell and with the distribution on its output its slew reached 3 ns.
+set sources [list $ungated_net]
+foreach gate $root_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] x y
+  set driver [place_buffer clock_root_[string map {u_gate_ {} .u_cell {}} [$gate getName]] [expr {$x + 5 * $dbu}] $y $gated]
+  foreach load [$gated getITerms] {
+    if {[$load isOutputSignal] || [[$load getInst] getName] eq [[[$driver getFirstOutput] getInst] getName]} continue
+    $load disconnect
+    $load connect $driver
+  }
+  lappend sources $driver
+}
+set tap_nets {}
+set distributions {}
+foreach source $sources {
+  set sinks {}
+  foreach load [$source getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend sinks [list $load [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
+  }
+  set taps {}
+  foreach group [split_sinks $sinks 350.0] {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] * $dbu}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] * $dbu}]
+    set tap [place_buffer clock_tap_[incr buffer_count] $centre_x $centre_y $source]
+    foreach sink $group {
+      set load [lindex $sink 0]
+      $load disconnect
+      $load connect $tap
+    }
+    lappend tap_nets [$tap getName]
+    lappend taps [list [[$tap getFirstOutput] getInst] [expr {$centre_x / $dbu_um}] [expr {$centre_y / $dbu_um}]]
+  }
+  lappend distributions [list $source $taps]
+}
+
+# DISTRIBUTION
+# Each source reaches its taps through a tree built by halving the taps along
+# their longer spread, with a buffer at the centre of each half.
+proc distribute {source taps} {
+  global buffer_count dbu
+  if {[llength $taps] <= 4} {
+    foreach tap $taps {
+      set input [[lindex $tap 0] findITerm A]
+      $input disconnect
+      $input connect $source
+    }
+    return
+  }
+  set axis [expr {[sink_span $taps 1] > [sink_span $taps 2] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $taps]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap tap $part {lindex $tap 1}]] / [llength $part] * $dbu}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap tap $part {lindex $tap 2}]] / [llength $part] * $dbu}]
+    set branch [place_buffer clock_branch_[incr buffer_count] $centre_x $centre_y $source]
+    distribute $branch $part
+  }
+}
+foreach entry $distributions {
+  lassign $entry source taps
+  distribute $source $taps
+}
+puts "clock taps: [llength $tap_nets], distribution buffers: [expr {$buffer_count - [llength $tap_nets]}]"
+detailed_placement
+
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. The dummy loads are left out, because the tree builder finds
+# Trees are built below the taps, below every leaf gate and for the register
+# clock. The kit's fanout limit of 8 binds the tree too, so leaf clusters hold
+# at most 8 sinks. The dummy loads are left out, because the tree builder finds
 # no master for them once two corners are loaded (CTS-0118).
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+set tree_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate || [lsearch -exact $root_gates $inst] >= 0} continue
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm s_axil_aclk] getNet] getName]
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 250 \
+  -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Sparse gated nets, such as the fill's per-lane beat registers, span the core,
-# and the tree builder left some of their last branches over 1 mm long with
-# 0.5 ns of slew. Long clock wires are buffered every 250 um.
-repair_clock_nets -max_wire_length 250
+# Long clock wires, the trunk and the distribution among them, are buffered,
+# with the largest buffer only, since smaller ones gave 0.2 ns of slew.
+set_dont_use [get_lib_cells sg13g2_buf_4]
+repair_clock_nets -max_wire_length 350
+unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
 estimate_parasitics -placement
 
 # TREE QUERIES
@@ -221,92 +417,86 @@ foreach tap $taps {
   puts "$pin_name on [[lindex $common end] getName] through [[$clock_pin getInst] getName], [llength $registers] port registers"
 }
 
-# GROUP BALANCE
-# The tree builder balances the branches behind clock gates coarsely, and the
-# long-wire buffers above added to that: the ungated registers came out about
-# 0.5 ns ahead of the lane registers. Each group behind a gate at the root, and
-# the ungated group, is brought up to the latest large group by buffers ahead
-# of its gate or at the root of its own subtree. Arrivals are the slow corner's.
+# SKEW BALANCE
+# Every register of clk is brought up to the latest one. Delay buffers go in
+# top-down, at the input of the highest clock cell whose registers all have
+# at least one buffer delay to spare, so a branch that is early as a whole
+# takes its delay once. Arrivals are the slow corner's.
 set delay_cell sg13g2_buf_4
 set step 0.12
 set balance_count 0
-proc clk_groups {block} {
-  set groups [dict create]
-  set paths [dict create]
+proc clock_cell_input {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  return $input
+}
+proc balance_node {inst added} {
+  global latest step delay_cell balance_count target inserted
+  set name [$inst getName]
+  if {![dict exists $latest $name]} return
+  set spare [expr {$target - [dict get $latest $name] - $added}]
+  set count [expr {int(floor($spare / $step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/[[[clock_cell_input $inst] getMTerm] getName]] \
+      -buffer_name clock_delay_[incr balance_count]
+    incr inserted
+  }
+  set added [expr {$added + max(0, $count) * $step}]
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} return
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    set child [$load getInst]
+    if {[[$child getMaster] isBlock] || [string match sg13g2_*df* [[$child getMaster] getName]]} continue
+    balance_node $child $added
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set latest [dict create]
+  set target 0.0
+  set earliest 1e9
   foreach inst [$block getInsts] {
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     set path [clock_path $inst]
     if {[[lindex [[lindex $path 0] getBTerms] 0] getName] ne "clk"} continue
-    set group [root_gate $path]
-    dict lappend groups $group [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    dict lappend paths $group $path
+    set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set target [expr {max($target, $time)}]
+    set earliest [expr {min($earliest, $time)}]
+    foreach net [lrange $path 1 end] {
+      set driver [[[$net getFirstOutput] getInst] getName]
+      if {![dict exists $latest $driver] || [dict get $latest $driver] < $time} {
+        dict set latest $driver $time
+      }
+    }
   }
-  return [list $groups $paths]
+  set inserted 0
+  foreach load [[[$block findBTerm clk] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      balance_node [$load getInst] 0.0
+    }
+  }
+  puts [format "skew balance round %d: clk registers %.3f to %.3f ns, %d buffers" $round $earliest $target $inserted]
+  if {!$inserted} break
 }
 
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  lassign [clk_groups $block] groups paths
-  set target 0.0
-  dict for {group times} $groups {
-    if {[llength $times] >= 100} {
-      set target [expr {max($target, [mean $times])}]
-    }
-  }
-  dict for {group times} $groups {
-    set count [expr {int(round(([mean $times] - $target) / -$step))}]
-    if {$count <= 0} continue
-    if {$group ne "ungated"} {
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $group/CLK] \
-          -buffer_name clock_balance_[incr balance_count]
-      }
-      continue
-    }
-    # Ungated registers take the delay at the deepest net that leads to them
-    # alone, else at each leaf net of theirs.
-    set common [lindex [dict get $paths $group] 0]
-    foreach path [dict get $paths $group] {
-      set depth 0
-      while {$depth < [llength $common] && [lindex $common $depth] eq [lindex $path $depth]} {
-        incr depth
-      }
-      set common [lrange $common 0 [expr {$depth - 1}]]
-    }
-    set others 0
-    dict for {other other_paths} $paths {
-      if {$other eq $group} continue
-      foreach path $other_paths {
-        if {[lsearch -exact $path [lindex $common end]] >= 0} {
-          incr others
-        }
-      }
-    }
-    set nets [list [lindex $common end]]
-    if {$others} {
-      set nets {}
-      foreach path [dict get $paths $group] {
-        set leaf [lindex $path end]
-        set loads [lmap load [$leaf getITerms] {expr {[$load isOutputSignal] ? [continue] : [[$load getInst] getMaster]}}]
-        if {[llength [lsearch -all -inline -not -glob [lmap master $loads {$master getName}] sg13g2_*df*]] == 0} {
-          lappend nets $leaf
-        }
-      }
-      set nets [lsort -unique $nets]
-    }
-    foreach net $nets {
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_cell -net [$net getName] -buffer_name clock_balance_[incr balance_count]
-      }
-    }
-  }
-}
+# GROUP ARRIVALS
 estimate_parasitics -placement
-lassign [clk_groups $block] groups paths
-dict for {group times} $groups {
-  puts [format "clk group %-24s %5d registers, mean arrival %.3f ns" $group [llength $times] [mean $times]]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set path [clock_path $inst]
+  if {[[lindex [[lindex $path 0] getBTerms] 0] getName] ne "clk"} continue
+  dict lappend groups [root_gate $path] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
-puts "clock balance buffers: $balance_count"
+dict for {group times} $groups {
+  if {[string match u_gate_* $group] || $group eq "ungated"} {
+    puts [format "clk group %-24s %5d registers, arrival %.3f to %.3f ns" $group [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
 
 # REGISTER CLOCK INSERTION
 # s_axil_aclk reaches far fewer registers than clk, so its tree is short. A
@@ -360,6 +550,31 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# CLOCK CELLS FIXED
+# Every cell of both clock networks is set FIRM once legal. optimize_mirroring
+# takes nets of equal length in the order of their memory addresses, so
+# stacked clock buffers whose flip changes no length came out mirrored
+# differently from one run to the next. FIRM cells are neither mirrored nor
+# moved by the later stages.
+set clock_cells 0
+set pending [lmap port {clk s_axil_aclk} {[$block findBTerm $port] getNet}]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
+    $inst setPlacementStatus FIRM
+    incr clock_cells
+    lappend pending [$output getNet]
+  }
+}
+puts "clock cells fixed: $clock_cells"
 optimize_mirroring
 check_placement -verbose
 
