@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--clone-record", required=True)
     parser.add_argument("--handoff-listing", required=True)
     parser.add_argument("--record", action="store_true")
+    parser.add_argument("--release", action="store_true")
     arguments = parser.parse_args()
     logs = Path(arguments.logs)
     logs.mkdir(parents=True, exist_ok=True)
@@ -58,6 +59,8 @@ def main():
     command = ["signoff", "run", CONFIGURATION]
     if arguments.record:
         command.append("--record")
+    if arguments.release:
+        command.append("--release")
     status, seconds, lines = run(command, logs / "signoff.log")
     verdict = last(lines, r"^SIGNOFF [A-Z]+")
     signoff_result = "PASS" if verdict.startswith("SIGNOFF PASS") else "FAIL"
@@ -81,6 +84,8 @@ def main():
         ("clock-report", "clock_report", [], [r"^(PASS|FAIL)"]),
         ("ci-flow", "floorplan", [], [r"^utilization", r"^FAIL:"]),  # floorplan and scan flops
         ("handoff", "handoff", [], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
+        # The 512-tile frame runs on the RTL, since its streams come from files
+        ("frame-bench", "frame_bench", [], [r"^FRAME (PASS|FAIL)"]),
     ]
     rows = []
     for target, key, variables, patterns in checks:

@@ -60,18 +60,16 @@ frame-cases:
 # SIGN-OFF
 # The command judges the final layout in full, then every own check runs on
 # it, and the table of their results goes to $(REPORTS)/own_checks.txt.
-# The frame run on the RTL follows, outside that table.
 # The recipe names a copy of MAKE, because make -n runs every line that names
 # MAKE itself and would start the whole sign-off.
 OWN_MAKE := $(MAKE)
 
-# RECORD=1 also writes the run's figures to runs/signoff.csv.
+# RECORD=1 also writes the run's figures to runs/signoff.csv, and RELEASE=1
+# holds the run to the sign-off command's release bars (--release).
 RECORD ?=
+RELEASE ?=
 
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
 	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --logs $(LOGS) --summary $(REPORTS)/own_checks.txt \
 	  --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --synth-netlist $(BUILD)/1_synth.v \
-	  --clone-record $(REPORTS)/clone_record.txt --handoff-listing $(HANDOFF_LISTING) $(if $(RECORD),--record); \
-	status=$$?; \
-	$(OWN_MAKE) --no-print-directory frame-bench || status=1; \
-	exit $$status
+	  --clone-record $(REPORTS)/clone_record.txt --handoff-listing $(HANDOFF_LISTING) $(if $(RECORD),--record) $(if $(RELEASE),--release)
