@@ -108,3 +108,43 @@ Second review
      - moderate
      - This floorplan holds exactly six lanes. Four or five lanes need a floorplan of their own, reviewed first.
      - the floorplan stage's row check and the lane-count decision record in runs/
+
+Clock tree review
+-----------------
+
+The clock tree was rebuilt after the first pass (Clock tree in the specification), and the new structure was reviewed in the same way before its first whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The ``clk`` pin stands in the east gap and ``s_axil_aclk`` in the west gap, about 756 um apart. The block matches the two insertion delays, but nothing states how far apart the chip may deliver the two edges at the pins, and the paths between the domains have only their own slack to absorb it.
+     - moderate
+     - The integration notes give the tolerance on the pin-to-pin alignment of the two clocks, from the worst setup and hold slack of the paths between them.
+     - doc/integration.rst (Clocks), from the final timing of the record run
+   * - 18
+     - The delay chain of ``s_axil_aclk`` is sized at the slow corner. Its buffers and the ``clk`` tree's wires scale differently with the corner, so the 0.3 ns match can hold at the slow corner and not at the fast one.
+     - minor
+     - The match is checked at both corners.
+     - ``make clock-report`` at the slow and fast corners on the final layout, which fails beyond 0.3 ns
+   * - 19
+     - The SRAM clock pins hang on the halving nets high in the tree, where a branch's load grows by the macro's pin and its wire, which can push the slew of that net past the limit at the slow corner.
+     - minor
+     - Clock wires longer than 350 um are buffered after the tree is built, and an SRAM clock pin more than 150 um from its tree net gets a buffer of its own beside the pin.
+     - the sign-off slew check on every pin at both corners, and the largest register clock-pin slew in ``make clock-report``
+   * - 20
+     - The clock root stands west of the accumulator SRAM, and branch and tap buffers are placed at the centre of their loads, which can fall on a macro or its halo.
+     - minor
+     - Every clock buffer is legalized by detailed placement before the clock cells are fixed.
+     - the sign-off placement check
+   * - 21
+     - The idle paragraph of the specification named only the trunk and the gates, while the ungated root buffer drives its taps, branches and delay buffers in idle too, so the idle estimate could be read as too low.
+     - minor
+     - The paragraph lists every part of the clock network that toggles in idle.
+     - ``make idle-power`` on the final layout

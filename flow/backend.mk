@@ -115,11 +115,11 @@ grid-picture: $(BUILD)/final.gds
 
 # CLOCK REPORT
 # Skew and insertion of each clock's registers and the bank read clocks, at
-# both corners on the final layout.
+# the slow, typical and fast corners on the final layout.
 clock-report: $(BUILD)/final.odb
 	@mkdir -p $(LOGS)
 	@rm -f $(REPORTS)/clock_report.txt
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typ fast; do \
 	  INPUT=$(BUILD)/final.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/final.spef CORNER=$$corner $(PINNED) flow/clock_report.tcl \
 	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^CORNER/,$$p' $(LOGS)/clock_report_$$corner.log >> $(REPORTS)/clock_report.txt; \

@@ -6,6 +6,7 @@ set_thread_count 4
 set corner $::env(CORNER)
 set corner_libs [dict create \
   slow [list $cell_lib $macro_libs] \
+  typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib [string map {slow_1p08V_125C typ_1p20V_25C} $macro_libs]] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs]]]
 read_db $::env(INPUT)
 lassign [dict get $corner_libs $corner] corner_cell_lib corner_macro_libs
