@@ -140,6 +140,26 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 
+# PATHS BETWEEN THE CLOCKS
+# Their worst slacks bound how far apart the chip may deliver the two clock
+# edges at the pins.
+puts ""
+puts "PATHS BETWEEN THE CLOCKS (ns)"
+puts [format "%-28s %10s %10s" "launch to capture" setup hold]
+foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      lappend failures "no $delay path from $launch to $capture"
+      lappend slacks -
+      continue
+    }
+    lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+  }
+  puts [format "%-28s %10s %10s" "$launch to $capture" {*}$slacks]
+}
+
 puts ""
 if {[llength $failures]} {
   foreach failure $failures {
