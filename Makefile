@@ -30,11 +30,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A stage runs with its log in $(LOGS) and its time in $(BUILD)/times.txt.
+# A stage runs with its log in $(LOGS) and its time in $(BUILD)/times.txt. It
+# fails when OpenSTA could not read the whole of a SPEF, since the nets that it
+# dropped would be timed without their wires.
+SPEF_MISREAD := WARNING STA-[0-9]+\] .*\.spef line
 define run
 	@mkdir -p $(LOGS) $(REPORTS)
 	@start=$$(date +%s); \
-	if $(2) > $(LOGS)/$(1).log 2>&1; then \
+	if $(2) > $(LOGS)/$(1).log 2>&1 && ! grep -q -E "$(SPEF_MISREAD)" $(LOGS)/$(1).log; then \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt; \
 	else \
 	  tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \

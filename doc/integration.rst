@@ -105,13 +105,34 @@ VDD and VSS are the vertical TopMetal1 straps and the ring. The chip joins them 
 
 The block's static IR drop is limited to 2% per rail at the sustained workload's power, measured from the TopMetal1 pins. As a flat block it takes the whole budget, so the chip's grid down to those pins comes on top.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. The chip must balance the two clocks at the block's pins. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns.
+``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-Both resets are asserted asynchronously and released inside the block through two-flop synchronizers. Their minimum lengths and the behaviour of each reset alone are in the specification (Daisy-DMAS specification, Resets).
+CLOCK_TABLE
 
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released inside the block through two-flop synchronizers in the ``s_axil_aclk`` domain. Both clocks must run while a reset is low, for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+   * - ``s_axil_aresetn``
+     - 2 cycles of ``s_axil_aclk`` (40 ns)
+     - the register file, the AXI4-Lite slave and the core
+   * - ``rst_n``
+     - 4 cycles of ``s_axil_aclk`` (80 ns)
+     - the core only, the register file keeps its contents
+
+Each reset may be applied alone or together with the other. ``rst_n`` alone leaves the configuration intact, so the chip can abort a frame without reloading the coefficients. While the core is in reset, AXI4-Lite writes are held off (AWREADY and WREADY low) and reads are served. Writes are taken again two ``s_axil_aclk`` cycles after the core reset request falls. No stream port accepts a transfer while the logic behind it is in reset, and a reset in mid-frame discards every sample, delay word and pixel in flight. The full sequence is in the specification (Daisy-DMAS specification, Resets).
+
+In scan mode (``scan_mode`` high) both synchronizers are bypassed, and each domain is reset directly from its pin.
 Port budgets
 ------------
 
@@ -142,3 +163,40 @@ Scan
 ----
 
 Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``s_axil_aclk``. ``scan_en`` selects shift and enables every clock gate, and ``scan_mode`` bypasses both reset synchronizers. Both clocks shift at 25 MHz.
+
+SCAN_DETAILS
+
+Timing exceptions
+-----------------
+
+The block has no multicycle path and no false path between registers. Every exception in the constraints is listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - modes
+     - reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - func
+     - functional mode holds the scan controls inactive, and shift paths are timed in the shift mode
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
+     - shift
+     - shift mode holds the scan controls active, so only the chains and the reset bypass are timed
+   * - ``set_max_delay 10.0 -ignore_clock_latency -from`` ``rst_n`` and ``s_axil_aresetn``
+     - both
+     - the resets are asserted asynchronously and released through synchronizers, so no clock edge applies to them, and their wire to the synchronizers is bounded at one core period instead
+   * - ``set_false_path -hold -from`` ``rst_n`` and ``s_axil_aresetn``
+     - both
+     - the bound above is the only check that applies to an asynchronous reset, and hold has no edge to refer to
+
+At the chip, the resets need only their minimum length and the bound above. Their release is synchronized inside the block.
+
+What the views leave out
+------------------------
+
+- The Liberty views carry no on-chip variation, and their setup and hold values ignore the input slew (Timing models above).
+- The Liberty views have no power data. The block's power figures are in the table below, from the layout's own analysis.
+- The LEF gives no partial metal areas for the antenna check (LEF antenna areas above).
+- The hand-off SDCs time the block alone, with ideal drivers and loads taken from the committed constraints. They are not chip-level constraints.
+- There is no view for scan capture (``scan_mode`` high, ``scan_en`` low). Its paths between registers are those of the functional mode, and the reset bypass is timed in the shift views.

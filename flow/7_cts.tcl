@@ -121,10 +121,13 @@ set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set clock_net [[$block findBTerm clk] getNet]
 set buffer_count 0
+# The net takes a name of its own, because SPEF names a net's inner nodes
+# net:index and OpenSTA reads them as pins of an instance of the same name,
+# which dropped the wires of every tap and branch net.
 proc place_buffer {name x y input} {
   global block buffer_master
   set inst [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net

@@ -89,6 +89,7 @@ $(REPORTS)/10_timing.txt: $(STAMPS)/final_timing
 	  INPUT=$(BUILD)/final.odb SDC=constraints/$(DESIGN).$$mode.sdc SPEF=$(BUILD)/final.spef CORNER=$$corner \
 	    REPORT=$(REPORTS)/$$name.txt $(PINNED) flow/10_timing.tcl > $(LOGS)/$$name.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/$$name.log; echo "$$name failed"; exit 1; }; \
+	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(LOGS)/$$name.log || { echo "$$name: the SPEF was not read whole"; exit 1; }; \
 	  { printf "%-6s %-5s" $$mode $$corner; grep -E "^(worst slack|tns)" $(REPORTS)/$$name.txt | tr '\n' ' '; echo; } >> $@.new; \
 	done; done
 	@mv $@.new $@
@@ -124,6 +125,7 @@ clock-report: $(BUILD)/final.odb
 	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^CORNER/,$$p' $(LOGS)/clock_report_$$corner.log >> $(REPORTS)/clock_report.txt; \
 	  grep -q "^PASS\|^FAIL" $(LOGS)/clock_report_$$corner.log || { tail -n 20 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(LOGS)/clock_report_$$corner.log || { echo "FAIL $$corner: the SPEF was not read whole"; status=1; }; \
 	done; cat $(REPORTS)/clock_report.txt; exit $$status
 
 # SCAN SHIFT SIMULATION
