@@ -96,6 +96,41 @@ Placement and pins
 
 - The macro is placed unrotated (R0 or MX). Its signal pins are on Metal2 (south edge) and Metal3 (west and east edges).
 - Both input streams enter on the west edge, the pixel stream leaves on the east edge, and AXI4-Lite, both clocks, both resets and scan enter on the south edge through the gaps between the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um from the die's lower left corner)
+     - ports
+   * - west
+     - Metal3
+     - 196
+     - y = 437.6 to 1,428.8
+     - ``s_axis_sample_*`` (130), ``s_axis_delay_*`` (66)
+   * - east
+     - Metal3
+     - 35
+     - y = 835.0 to 1,267.6
+     - ``m_axis_pixel_*``
+   * - south, west gap
+     - Metal2
+     - 100
+     - x = 745.4 to 802.6
+     - ``s_axil_*``, ``s_axil_aclk`` (x = 765.6), ``s_axil_aresetn``
+   * - south, east gap
+     - Metal2
+     - 20
+     - x = 1,498.6 to 1,507.7
+     - ``clk`` (x = 1,503.4), ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - top
+     - TopMetal1
+     - 2
+     - the straps
+     - ``VDD``, ``VSS``
+
 - The block routes its signals on Metal1 to Metal5. Its grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip and may cross the whole macro.
 
 Power
@@ -164,7 +199,67 @@ Scan
 
 Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``s_axil_aclk``. ``scan_en`` selects shift and enables every clock gate, and ``scan_mode`` bypasses both reset synchronizers. Both clocks shift at 25 MHz.
 
-SCAN_DETAILS
+Each chain is stitched by location after placement. The final netlist gives its order, from the ``SCD`` pin of each scan flop to the ``Q`` of the one before it, and the stitching stage also writes it to ``build/flow/reports/scan_order.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - first flop
+     - last flop
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 706
+     - ``g_lane[1].u_lane.offset[6]_reg``
+     - ``g_lane[3].u_lane.bank_read_reg``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 707
+     - ``u_fill.g_lane[5].beat[83]_reg``
+     - ``u_sequencer.strip_position[0]_reg``
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 707
+     - ``u_fill.head_tag[11]_reg``
+     - ``u_sequencer.pixel[6]_reg``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 706
+     - ``u_accum.pixel_root_carry[8]_reg``
+     - ``u_sequencer.stage_valid[6]_reg``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 707
+     - ``u_sequencer.stage_tag[0][143]_reg``
+     - ``u_finalize.tag_write_slot_reg``
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 707
+     - ``u_accum.stored_magnitude[0]_reg``
+     - ``u_fir.filled[2]_reg``
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 707
+     - ``u_fir.history[138]_reg``
+     - ``m_axis_pixel_tdata[5]_reg``
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``s_axil_aclk``
+     - 239
+     - ``s_axil_wready_reg``
+     - ``u_regs.coefficients[77]_reg``
+
+A full load or unload takes 707 shift cycles. ``scan_mode`` is held high throughout a test and ``scan_en`` high while shifting. Each ``scan_out`` comes from its chain's last flop.
 
 Timing exceptions
 -----------------

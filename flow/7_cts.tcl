@@ -240,7 +240,7 @@ lappend tree_nets [[[$block findBTerm s_axil_aclk] getNet] getName]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 250 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 100 \
   -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -419,6 +419,46 @@ foreach tap $taps {
   lassign $tap pin_name clock_pin common registers
   puts "$pin_name on [[lindex $common end] getName] through [[$clock_pin getInst] getName], [llength $registers] port registers"
 }
+
+# CLOCK FANOUT
+# Where a tap's sinks lie close together, the tree builder's first buffer
+# drove 16 or 32 cluster buffers, against the kit's fanout limit of 8, and an
+# SRAM clock pin can join a full net. Such loads are halved by place until no
+# part has more than 8, and each part gets a buffer at its centre.
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set axis [expr {[sink_span $loads 1] > [sink_span $loads 2] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list $load [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
+  }
+  if {[llength $loads] <= 8} continue
+  foreach part [split_loads $loads] {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part] * $dbu}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part] * $dbu}]
+    set branch [place_buffer clock_fanout_[incr fanout_buffers] $centre_x $centre_y $net]
+    foreach load $part {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $branch
+    }
+  }
+}
+puts "clock fanout buffers: $fanout_buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # SKEW BALANCE
 # Every register of clk is brought up to the latest one. Delay buffers go in

@@ -61,6 +61,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
+
+# Timing repair left one driver over the fanout limit (9 loads against 8), so
+# the limits are repaired once more after it.
+repair_design -slew_margin 20 -cap_margin 20
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
