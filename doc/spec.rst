@@ -290,7 +290,8 @@ The ``clk`` pin stands in the east gap of the south row, away from the middle of
 
 - Below each root buffer the loads are split into groups no wider than 350 um, and each group hangs on a tap buffer at its centre. The taps are reached by a tree that halves them along their longer spread, with a buffer at the centre of each half. Clock wires longer than 350 um are buffered.
 - Synthesis gives one leaf gate to each enable, and some enables serve registers in every lane. A leaf gate whose registers span more than 300 um is copied once for each group of its registers, and each copy stands at its group's centre.
-- The tree builder builds only the short trees below the taps and the leaf gates.
+- The tree builder builds only the short trees below the taps and the leaf gates, with a buffer every 100 um.
+- No clock net drives more than 8 loads, the kit's fanout limit. A net that still has more once the SRAM clock pins have joined the tree is halved by place, with a buffer for each part.
 - Every ``clk`` register is then brought up to the latest one by delay buffers. They are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once.
 - Each SRAM clock pin joins the deepest tree net that all of its port registers share, so B_CLK never arrives after its read registers.
 - The ``s_axil_aclk`` tree is short, and a chain of buffers at its root brings its insertion delay to within 0.3 ns of ``clk``'s.

@@ -41,7 +41,7 @@ Frame at the tile limit
 
 The run ``test=frame`` takes one frame at the ``FRAME_TILES`` limit of 512 tiles. The signal count is 1, so every tile is one pass and the frame lasts about 525,500 cycles. ``tb/frame_streams.py`` draws the windows and delay words from a fixed seed (every delay byte random, masked lanes, bit 7 and bytes 6 and 7 included), runs them through the model and writes the streams and the model's pixel stream into the build folder. The bench drives them with both inputs always valid and the pixel stream always ready. Every one of the 65,536 beats is compared with the model's TDATA, TUSER and TLAST and with the bench's own reference, and the run counts 512 beats with TLAST and a last beat with TUSER 65,535 and TLAST.
 
-The run needs about 10 MB of generated files, which the sign-off bench could take only as committed data, and the command would repeat its 555,000 cycles on both netlists from four starts and for every mutant. It therefore runs on the RTL alone, as ``make frame-bench``, which ``make test`` runs and ``make signoff`` runs after the sign-off command. On one thread the model takes 2 s, the Verilator build 40 s and the run 4 s.
+The run needs about 10 MB of generated files, which the sign-off bench could take only as committed data, and the command would repeat its 555,000 cycles on both netlists from four starts and for every mutant. It therefore runs on the RTL alone, as ``make frame-bench``, which ``make test`` runs and ``make signoff`` runs as a row of its own checks. On one thread the model takes 2 s, the Verilator build 40 s and the run 4 s.
 
 After the large frame the run measures the pixel latency that the interface notes give, on five more frames: later frames of one and of two passes a tile, a later frame with gaps on both inputs, and the first frames after ``rst_n`` and after ``s_axil_aresetn``. It requires 37 cycles for tile 0 of each first frame after a reset, 36 or 37 for the other tiles of that frame, and 36 for every tile of a later frame. The design gives 37 for all 512 tiles of the first frame, 37 for both tiles of the single-pass frame after ``rst_n``, 37 and then 36 for the two-pass frame after ``s_axil_aresetn``, and 36 in every later frame.
 

@@ -64,14 +64,89 @@ The chosen tree, built in the record build on the same database as the old one:
       clk u_gate_lane              1164    3.238    3.518    3.604    0.366
       clk u_gate_out               1609    3.463    3.523    3.620    0.157
 
-Names of the clock nets
------------------------
+Names of the clock nets and fanout
+----------------------------------
 
-The first whole build with the chosen tree (commit 34bf723) reported 0.869 ns of ``clk`` skew at the slow corner on the extracted layout, against 0.448 ns estimated on the same database, and the ``s_axil_aclk`` match failed at +0.429 ns. The fill group's mean arrival was 0.6 ns earlier than estimated. OpenSTA's log showed why::
+Commit 34bf723 was built twice from clean checkouts with ``make signoff`` (the second with ``RELEASE=1``). Its clock report on the extracted layout gave 0.869 ns of ``clk`` skew at the slow corner, against 0.448 ns estimated on the same database, and the ``s_axil_aclk`` match failed at +0.429 ns, with the fill group's mean 0.6 ns earlier than estimated. OpenSTA's log showed why::
 
     [WARNING STA-1652] build/flow/9_detail_route.spef line 64537, pin clock_tap_6:55 not found.
     [WARNING STA-1652] build/flow/9_detail_route.spef line 65435, pin clock_branch_87:24 not found.
 
-Each tap, branch and root buffer's output net had been given the buffer's own name. SPEF names a net's inner nodes ``net:index``, and OpenSTA reads such a name as a pin of the instance of that name, so it dropped the wires of all 101 of those nets. The routed repair, the final timing and the clock report had therefore timed the distribution without its wire. The nets are now named ``<buffer>_net`` (commit 6b67790), and every stage and the clock report fail when OpenSTA warns on a SPEF line. The build of 34bf723 was stopped during its sign-off and is not a record.
+Each tap, branch and root buffer's output net had been given the buffer's own name. SPEF names a net's inner nodes ``net:index``, and OpenSTA reads such a name as a pin of the instance of that name, so it dropped the wires of all 101 of those nets. The routed repair, the final timing and the clock report had timed the distribution without its wire. The sign-off run of the second build failed on the same names, and on the fanout of the tree builder's buffers::
 
-RESULT_SECTION
+    FAIL  electrical   13 of 19 items passed
+            fail fanout/func/slow_1p08V_125C: 14 pins over; worst clkbuf_0__12908__split_1/X 32 (at most 8)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 83 of 31777 loaded nets have no or partial parasitics (unrouted or open?): clock_root_ungated, ...
+    ERROR gatesim      10 of 11 items passed
+            error final/build: yosys exited with 1: ... ERROR: Cannot add cell `\clock_branch_65' because a signal with the same name was already created
+
+The netlist error also stopped the equivalence, crossing, structure, power and IR drop checks and the project's netlist simulations. Its setup, hold, DRC, LVS, antenna and routing checks passed. We do not quote its timing figures, since they rest on the dropped wires.
+
+- The nets are now named ``<buffer>_net`` (commit 6b67790), and every stage and the clock report fail when OpenSTA warns on a SPEF line.
+- The tree builder's first buffer below a tap drove every cluster buffer of a tap whose sinks lie close together, since with 250 um between buffers it placed none inside the tap. It now places buffers every 100 um, and any clock net still over 8 loads once the SRAM pins have joined the tree is halved by place, with a buffer for each part (6 buffers, commit 3831441). The placement estimate of the skew then fell to 0.236 ns.
+- The routed repair had left one signal driver at 9 loads, and repairs the design limits once more after timing repair.
+
+Result
+------
+
+Commit 3831441 was built from a clean checkout with ``make signoff RECORD=1`` (the record run, runs/signoff.csv), and gave SIGNOFF PASS with every project check passing. A second clean build of the same commit wrote the same final DEF (runs/repeatability.rst). The clock report of the final layout, slow corner::
+
+    clock                        registers      min     mean      max     skew
+    clk                            4947    3.194    3.342    3.552    0.358
+    s_axil_aclk                     239    3.297    3.452    3.551    0.255
+      clk leaf gates                758    3.202    3.321    3.483    0.281
+      clk u_gate_accum              379    3.359    3.435    3.527    0.167
+      clk u_gate_fill               970    3.230    3.327    3.451    0.220
+      clk u_gate_lane              1164    3.231    3.417    3.552    0.321
+      clk u_gate_out               1609    3.226    3.285    3.361    0.135
+      clk ungated                    67    3.194    3.309    3.477    0.283
+    s_axil_aclk mean insertion less clk's: +0.111 ns (limit 0.3)
+
+Every bank's B_CLK leads its first read register by 0.451 to 1.636 ns at the slow corner, and by at least 0.192 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth run (commit 8a7d1b3)
+     - record run (commit 3831441)
+   * - ``clk`` register skew, slow / typical / fast (clock report)
+     - 1.351 / not reported / 0.572 ns
+     - 0.358 / 0.229 / 0.167 ns
+   * - ``clk`` insertion, slow, min / mean / max
+     - 3.735 / 4.340 / 5.086 ns
+     - 3.194 / 3.342 / 3.552 ns
+   * - ``clk`` insertion, fast, min / mean / max
+     - not reported
+     - 1.369 / 1.436 / 1.536 ns
+   * - ``s_axil_aclk`` mean less ``clk``'s, slow / fast
+     - within 0.23 ns
+     - +0.111 / +0.034 ns
+   * - sign-off clock skew, clock latency, port skew
+     - 1.417, 4.612, 0.444 ns
+     - 0.387, 3.479, 0.165 ns
+   * - clock cells at the tree stage, same placement (buffers, gates, area)
+     - 2,083, 47,837 um2
+     - 2,385, 52,819 um2 (final layout)
+   * - hold buffers at the tree stage, same placement
+     - 1,430
+     - 860 (999 on the final layout)
+   * - clock power, and the workload's total, typical corner (sign-off)
+     - 12.11 of 67.50 mW
+     - 12.17 of 67.17 mW
+   * - worst setup slack, func slow / fast
+     - +1.039 / +3.413 ns
+     - +0.946 / +3.337 ns
+   * - worst hold slack, slow / typical / fast
+     - +0.149 / +0.084 / +0.029 ns
+     - +0.166 / +0.100 / +0.053 ns
+   * - cell area, wire length
+     - 621,096 um2, 1.886 m
+     - 614,650 um2, 1.827 m
+
+The skew goal of 0.5 ns at the slow corner is met, and the fast-corner hold margin nearly doubled. Clock power did not fall: the insertion delay is 1 ns lower, but the delay buffers that balance the registers (498 ``sg13g2_buf_4`` on the final layout) take back what the shorter tree saves. The clock wires run 37% on Metal2, 47% on Metal3, 12% on Metal4 and 4% on Metal5 (from the final DEF), since the tree is a set of short local trees below the taps, and the extracted skew came within 0.12 ns of the placement estimate (0.236 ns).
+
+The worst setup slack fell by 0.09 ns, and is not a clock path. It is the recovery check of ``u_fill.lane_count[1]_reg`` against the core reset, whose synchronizer output reaches 402 reset pins through the scan bypass multiplexer and a fanout tree of 72 buffers built by ``repair_design``, most of them ``sg13g2_buf_1`` (4.9 ns from the synchronizer's Q to the reset pin at the slow corner). It is left as it is in this release.
+
+The idle ratio on the workload fell from 8.38% to 6.03% at the typical corner (1.872 against 31.039 mW on the record run), both estimates from zero-delay activity with the final SPEF and propagated clocks. The earlier figure is that of the fifth run's layout, measured as now (commit 88d4aeb).

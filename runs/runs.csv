@@ -8,3 +8,5 @@ third whole sign-off,71e3bec,GDS and full sign-off,+0.929,0,+0.016,0,0,618928,si
 fourth whole sign-off: make signoff from a clean checkout,86519e6,GDS and full sign-off (SIGNOFF OPEN),+0.929,0,+0.016,0,0,618966,signoff_fourth.rst
 fifth whole sign-off: make signoff from a clean checkout,8a7d1b3,GDS and full sign-off (SIGNOFF PASS),+1.039,0,+0.029,0,0,621096,signoff_fifth.rst
 sixth whole sign-off: make signoff from a clean checkout against the record,ff4fa6b,GDS and full sign-off (SIGNOFF PASS with record),+1.039,0,+0.029,0,0,621096,signoff_sixth.rst
+two builds of the new clock tree from clean checkouts (the second with RELEASE=1),34bf723,GDS and full sign-off (SIGNOFF FAIL: clock net names and fanout),,,,0,0,612030,clock_tree.rst repeatability.rst
+seventh whole sign-off: make signoff RECORD=1 from a clean checkout with the balanced clock tree,3831441,GDS and full sign-off (SIGNOFF PASS),+0.946,0,+0.053,0,0,614650,signoff_seventh.rst clock_tree.rst
