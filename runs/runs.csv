@@ -10,3 +10,4 @@ fifth whole sign-off: make signoff from a clean checkout,8a7d1b3,GDS and full si
 sixth whole sign-off: make signoff from a clean checkout against the record,ff4fa6b,GDS and full sign-off (SIGNOFF PASS with record),+1.039,0,+0.029,0,0,621096,signoff_sixth.rst
 two builds of the new clock tree from clean checkouts (the second with RELEASE=1),34bf723,GDS and full sign-off (SIGNOFF FAIL: clock net names and fanout),,,,0,0,612030,clock_tree.rst repeatability.rst
 seventh whole sign-off: make signoff RECORD=1 from a clean checkout with the balanced clock tree,3831441,GDS and full sign-off (SIGNOFF PASS),+0.946,0,+0.053,0,0,614650,signoff_seventh.rst clock_tree.rst
+release 1.0: make signoff RELEASE=1 from a clean checkout,4cd99f8,GDS and full sign-off with --release (SIGNOFF PASS with record),+0.946,0,+0.053,0,0,614650,release_1_0.rst

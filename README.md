@@ -8,7 +8,7 @@ The picture is the routed layout of the seventh whole sign-off run (written by t
 
 ## Status
 
-The design is **signed off**, and this commit is **release 1.0**. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). `make signoff RECORD=1` from a clean checkout of commit 3831441 rebuilt the layout from synthesis to GDS with the balanced clock tree, and `signoff run signoff/daisy_dmas.toml` gave SIGNOFF PASS in both modes at every corner, with every project check passing and the hand-off set read back (runs/signoff_seventh.rst). A second clean build of that commit wrote the same final DEF (runs/repeatability.rst). The release run, a whole `make signoff RELEASE=1` from a clean checkout of this commit, is recorded in runs/release_1_0.rst. Figures below come from the seventh run unless a row names another, and the pending list is empty.
+**Release 1.0 is commit 4cd99f8**, and the design is **signed off**. `make signoff RELEASE=1` from a clean checkout of that commit rebuilt the layout from synthesis to GDS, and `signoff run signoff/daisy_dmas.toml --release` gave SIGNOFF PASS in both modes at every corner, with every figure equal to the record and every project check passing, the hand-off set included (runs/release_1_0.rst). Its final DEF is that of the seventh run, `make signoff RECORD=1` from a clean checkout of commit 3831441, which wrote the record (runs/signoff_seventh.rst), and a second clean build of 3831441 wrote the same DEF again (runs/repeatability.rst). The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). The figures below come from the seventh run, which the release run repeated exactly, unless a row names another. The pending list is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,9 +44,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It takes about seven minutes from an empty build folder.
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took under five minutes from an empty build folder in a clean clone with an empty HOME (commit 4cd99f8).
 
-`make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout it took 86 minutes with eight threads for detailed routing and four for the other stages (runs/signoff_seventh.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
+`make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout the release run took 62 minutes with eight threads for detailed routing and four for the other stages (runs/release_1_0.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
 
 Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`).
 
