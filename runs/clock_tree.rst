@@ -6,7 +6,7 @@ The fifth whole run's clock report gave ``clk`` a register skew of 1.351 ns at t
 Cause
 -----
 
-The old tree was rebuilt on the scan stitching database of the record build below (commit 34bf723), so that both trees start from the same placement. Placement estimates at the slow corner, from ``flow/clock_report.tcl`` without a SPEF:
+The old tree was rebuilt on the scan stitching database of a clean build of commit 34bf723, so that both trees start from the same placement. The stages up to scan stitching are the same in every later build, and the clock tree of the record run (commit 3831441) built on this database gave the record run's own tree stage database, byte for byte. Placement estimates at the slow corner, from ``flow/clock_report.tcl`` without a SPEF:
 
 ::
 
@@ -52,7 +52,7 @@ The figures below are slow-corner placement estimates from the clock tree stage 
      - 0.365 ns
      - chosen, with 555 delay buffers (``flow/7_cts.tcl`` of commit 5a43a0e)
 
-The chosen tree, built in the record build on the same database as the old one:
+The chosen tree as of commit 34bf723, on the same database as the old one:
 
 ::
 
@@ -72,7 +72,7 @@ Commit 34bf723 was built twice from clean checkouts with ``make signoff`` (the s
     [WARNING STA-1652] build/flow/9_detail_route.spef line 64537, pin clock_tap_6:55 not found.
     [WARNING STA-1652] build/flow/9_detail_route.spef line 65435, pin clock_branch_87:24 not found.
 
-Each tap, branch and root buffer's output net had been given the buffer's own name. SPEF names a net's inner nodes ``net:index``, and OpenSTA reads such a name as a pin of the instance of that name, so it dropped the wires of all 101 of those nets. The routed repair, the final timing and the clock report had timed the distribution without its wire. The sign-off run of the second build failed on the same names, and on the fanout of the tree builder's buffers::
+Each tap, branch and root buffer's output net had been given the buffer's own name. SPEF names a net's inner nodes ``net:index``, and OpenSTA reads such a name as a pin of the instance of that name, so it dropped the wires of all 101 of those nets. The routed repair, the final timing and the clock report had timed the distribution without its wire. The first build's sign-off was stopped once this was known. The sign-off run of the second build failed on the same names, and on the fanout of the tree builder's buffers::
 
     FAIL  electrical   13 of 19 items passed
             fail fanout/func/slow_1p08V_125C: 14 pins over; worst clkbuf_0__12908__split_1/X 32 (at most 8)
