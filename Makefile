@@ -147,7 +147,7 @@ CHECKED := $(BUILD)/5_1_global_place.odb
 
 define check
 	@mkdir -p $(LOGS)
-	@$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  |utilization|flops)" $(LOGS)/$(1).log; exit $$status
+	@$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  |die|core|utilization|flops)" $(LOGS)/$(1).log; exit $$status
 endef
 
 ci-flow: $(CHECKED)
@@ -186,6 +186,7 @@ flow-cases: $(CHECKED) $(DETAILED)
 	$(call fails,flow_plain_flop,$(call edited,flow_plain_flop,check_floorplan),flops are not scan flops)
 	$(call fails,flow_latch,$(call edited,flow_latch,check_floorplan),latches in the design: 1)
 	$(call passes,flow_hold_cells,$(call edited,flow_hold_cells,check_floorplan),latches 0)
+	$(call fails,flow_outline,$(call edited,flow_outline,check_floorplan),the die is 0.00 0.00 2301.60 1852.20 um)
 	$(call fails,flow_pin_side,$(call edited,flow_pin_side,check_floorplan),s_axis_sample_tvalid is not on the west edge)
 	$(call fails,flow_clone_unmatched,INPUT=$(CHECKED) OUTPUT=$(CASES)/flow_clone_unmatched.odb $(OPENROAD) tests/cases/flow_clone_unmatched.tcl && INPUT=$(CASES)/flow_clone_unmatched.odb SDC=$(FUNC_SDC) RECORD=$(CASES)/flow_clone_unmatched.txt OUTPUT=$(CASES)/flow_clone_unmatched.clone.odb $(OPENROAD) flow/clone.tcl,word_strobe matches no register)
 	$(call fails,flow_stage_limit,INPUT=$(DETAILED) SDC=$(FUNC_SDC) LIMIT=0.1 $(OPENROAD) flow/report_stage_balance.tcl,over the 0.10 ns limit)

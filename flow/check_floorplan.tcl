@@ -46,18 +46,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# UTILIZATION AND OUTLINE
+# OUTLINE AND UTILIZATION
+# The outline is the one fixed at RTL freeze, to the database unit. Utilization
+# at that outline is reported, 54.0% for the frozen RTL before any recovery.
+set outline_die {0.00 0.00 2301.60 1855.98}
+set outline_core {24.00 26.46 2277.60 1829.52}
+foreach {name box expected} [list die $die $outline_die core $core $outline_core] {
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [microns $value]}]
+  set wanted [lmap value $expected {format %.2f $value}]
+  puts "$name [join $found { }] um"
+  if {$found ne $wanted} {
+    lappend faults "the $name is [join $found { }] um, not the fixed outline's [join $wanted { }] um"
+  }
+}
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]
-set aspect [expr {$core_width / $core_height}]
-puts [format "utilization %.2f%%, aspect %.3f, core %.2f x %.2f um" $utilization $aspect $core_width $core_height]
-if {abs($utilization - 54.0) > 0.5} {
-  lappend faults [format "utilization %.2f%% is not 54%% within 0.5" $utilization]
-}
-if {abs($aspect - 1.25) > 0.01} {
-  lappend faults [format "aspect %.3f is not 1.25" $aspect]
-}
+puts [format "utilization %.2f%% at the fixed outline, aspect %.3f, core %.2f x %.2f um" $utilization \
+  [expr {$core_width / $core_height}] $core_width $core_height]
 
 # MACRO ROWS AND ORIENTATION
 # South banks stand on the core's bottom edge, mirrored so that their pins face

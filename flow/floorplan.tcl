@@ -19,15 +19,13 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# The core is sized with the scan flops in place, and its width and height are
-# rounded to whole sites and rows.
-set utilization 0.54
-set aspect 1.25
-set site_width 0.48
+# The outline was fixed at RTL freeze, where 54% utilization at 1.25:1 gave a
+# core of 477 rows by 4,695 sites. It is kept exactly, so that cells recovered
+# later leave the die, the pins and the macro rows where they are.
+set core_width 2253.60
+set core_height 1803.06
 set row_height 3.78
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set site_width 0.48
 
 # The margin holds the Metal5 and TopMetal1 ring. The core corner sits on the
 # row grid, which also puts it on the tracks.
