@@ -16,6 +16,7 @@ foreach lib $macro_libs {
   read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m55C} $lib]
 }
 read_sdc $::env(SDC)
+source [file dirname [info script]]/clock_tolerance.tcl
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $dont_use]
 unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
@@ -227,27 +228,95 @@ puts "clock taps: [llength $tap_nets], distribution buffers: [expr {$buffer_coun
 detailed_placement
 
 # CLOCK TREE
-# Trees are built below the taps, below every leaf gate and for the register
-# clock. The kit's fanout limit of 8 binds the tree too, so leaf clusters hold
-# at most 8 sinks. The dummy loads are left out, because the tree builder finds
-# no master for them once two corners are loaded (CTS-0118).
-set tree_nets $tap_nets
+# Below each tap, each leaf gate and the register clock's port, the loads are
+# grouped by place into clusters of at most 8, the kit's fanout limit, and each
+# cluster gets a buffer at its centre. The cluster buffers are grouped the same
+# way, level by level, until at most 8 remain on the net. The tree builder's
+# binary tree took 1,544 buffers of the largest size for 5,199 sinks; this one
+# needs about one for every seven.
+proc build_tree {net} {
+  global dbu dbu_um tree_buffers
+  set sinks {}
+  set cells {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set box [$load getBBox]
+    set point [list $load [expr {([$box xMin] + [$box xMax]) / 2 / $dbu_um}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu_um}]]
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+      lappend sinks $point
+    } else {
+      lappend cells $point
+    }
+  }
+
+  # Registers that share a net with clock cells get cluster buffers of their
+  # own, so that the skew balance can delay them as a group.
+  set loads [concat $sinks $cells]
+  set level 0
+  while {[llength $loads] > 8 || ($level == 0 && [llength $sinks] && [llength $cells])} {
+    set parents {}
+    if {$level == 0} {
+      set parts [expr {[llength $sinks] ? [split_loads $sinks] : {}}]
+      set parents $cells
+    } else {
+      set parts [split_loads $loads]
+    }
+    foreach part $parts {
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      set span [expr {[sink_span $part 1] + [sink_span $part 2]}]
+      set master [expr {$level == 0 && $span < 150.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set name clock_tree_[incr tree_buffers]
+      set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+      set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      $branch setSigType CLOCK
+      [$inst findITerm X] connect $branch
+      [$inst findITerm A] connect $net
+      $inst setLocation [expr {int($centre_x * $dbu)}] [expr {int($centre_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      foreach load $part {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $branch
+      }
+      lappend parents [list [$inst findITerm A] $centre_x $centre_y]
+    }
+    set loads $parents
+    incr level
+  }
+}
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set axis [expr {[sink_span $loads 1] > [sink_span $loads 2] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+# Leaf gates first, so that each tap groups the gates' own cells.
+set tree_buffers 0
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate || [lsearch -exact $root_gates $inst] >= 0} continue
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  lappend tree_nets [[$inst findITerm GCLK] getNet]
 }
-lappend tree_nets [[[$block findBTerm s_axil_aclk] getNet] getName]
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 100 \
-  -dont_use_dummy_load -repair_clock_nets
+foreach name $tap_nets {
+  lappend tree_nets [$block findNet $name]
+}
+lappend tree_nets [[$block findBTerm s_axil_aclk] getNet]
+foreach net $tree_nets {
+  build_tree $net
+}
+puts "clock tree buffers: $tree_buffers"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Long clock wires, the trunk and the distribution among them, are buffered,
 # with the largest buffer only, since smaller ones gave 0.2 ns of slew.
-set_dont_use [get_lib_cells sg13g2_buf_4]
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
 repair_clock_nets -max_wire_length 350
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}]
 estimate_parasitics -placement
@@ -425,15 +494,6 @@ foreach tap $taps {
 # drove 16 or 32 cluster buffers, against the kit's fanout limit of 8, and an
 # SRAM clock pin can join a full net. Such loads are halved by place until no
 # part has more than 8, and each part gets a buffer at its centre.
-proc split_loads {loads} {
-  if {[llength $loads] <= 8} {
-    return [list $loads]
-  }
-  set axis [expr {[sink_span $loads 1] > [sink_span $loads 2] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
-}
 set fanout_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -464,9 +524,11 @@ estimate_parasitics -placement
 # Every register of clk is brought up to the latest one. Delay buffers go in
 # top-down, at the input of the highest clock cell whose registers all have
 # at least one buffer delay to spare, so a branch that is early as a whole
-# takes its delay once. Arrivals are the slow corner's.
-set delay_cell sg13g2_buf_4
-set step 0.12
+# takes its delay once. Arrivals are the slow corner's. The delay cell is the
+# smallest buffer that drives a clock cell cleanly: with sg13g2_buf_4 the
+# padding took 2.7 mW at the typical corner, with sg13g2_buf_2 1.9 mW.
+set delay_cell sg13g2_buf_2
+set step 0.13
 set balance_count 0
 proc clock_cell_input {inst} {
   set input [$inst findITerm CLK]
@@ -496,7 +558,7 @@ proc balance_node {inst added} {
     balance_node $child $added
   }
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set latest [dict create]
   set target 0.0
@@ -581,17 +643,21 @@ foreach port {clk s_axil_aclk} {
 # CONSTRAINTS AFTER THE TREE
 # Port delays are taken again from the propagated clock arrivals.
 source $::env(SDC)
+source [file dirname [info script]]/clock_tolerance.tcl
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 detailed_placement
 
 # TIMING REPAIR
+# Hold is repaired to 0.05 ns here and at global routing, as after routing.
+# With 0.1 ns, about 390 delay cells went in here for paths that the routed
+# wires leave with enough slack, mostly scan shift paths.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # CLOCK CELLS FIXED

@@ -13,6 +13,7 @@ foreach lib $macro_libs {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source [file dirname [info script]]/clock_tolerance.tcl
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $dont_use]
 unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
@@ -44,7 +45,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 
 global_route -start_incremental
 detailed_placement

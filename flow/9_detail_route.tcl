@@ -16,10 +16,13 @@ detailed_route -output_drc $reports/9_route_drc.rpt -drc_report_iter_step 5 -ver
 # ANTENNAS
 # A diode goes beside each gate whose net still breaks the ratio, and the
 # router then mends only the nets that changed.
+# Each round repairs with a 10% margin and up to five iterations. With one
+# plain diode a round, a bank read net's long Metal2 stayed over its ratio
+# (880 against 200) through three rounds.
 set rounds 0
 while {[check_antennas -report_file $reports/9_antennas_$rounds.rpt] && $rounds < 3} {
   incr rounds
-  repair_antennas sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
   check_placement
   detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1

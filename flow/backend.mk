@@ -15,7 +15,7 @@ SCAN_SIM_MODELS := $(STD_MODELS)/sg13g2_stdcell.v $(STD_MODELS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan_stitch cts global_route detail_route repair fill final_timing gds route scan-sim scan-sim-cases clock-report
+.PHONY: scan_stitch cts global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
 
 # SCAN STITCHING
 # The stamps below hash the database before each stage, so a new detailed
@@ -30,7 +30,7 @@ $(BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: flow/7_cts.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/6_scan_stitch.odb FORCE
+$(STAMPS)/cts: flow/7_cts.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/6_scan_stitch.odb FORCE
 	$(call stamp)
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
@@ -39,7 +39,7 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts
 cts: $(BUILD)/7_cts.odb
 
 # GLOBAL ROUTING
-$(STAMPS)/global_route: flow/8_global_route.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/7_cts.odb FORCE
+$(STAMPS)/global_route: flow/8_global_route.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/7_cts.odb FORCE
 	$(call stamp)
 
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route
@@ -59,21 +59,31 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route
 detail_route: $(BUILD)/9_detail_route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
-$(STAMPS)/repair: flow/9_1_repair.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
+$(STAMPS)/repair: flow/9_1_repair.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_1_repair.odb: $(STAMPS)/repair
-	$(call run,9_1_repair,INPUT=$(BUILD)/9_detail_route.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_detail_route.spef REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/9_1_repair.tcl)
+	$(call run,9_1_repair,INPUT=$(BUILD)/9_detail_route.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_detail_route.spef REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_1_repair.spef $(ROUTER) flow/9_1_repair.tcl)
 	@grep -E "^worst slack|nets rerouted|antenna repair rounds|Number of violations" $(LOGS)/9_1_repair.log | tail -n 6
 
 repair: $(BUILD)/9_1_repair.odb
 
+# HOLD AT THE FAST CORNER ALONE
+$(STAMPS)/hold: flow/9_2_hold.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
+	$(call stamp)
+
+$(BUILD)/9_2_hold.odb: $(STAMPS)/hold
+	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/9_2_hold.tcl)
+	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_2_hold.log
+
+hold: $(BUILD)/9_2_hold.odb
+
 # FILL AND FINAL VIEWS
-$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_1_repair.odb FORCE
+$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_2_hold.odb FORCE
 	$(call stamp)
 
 $(BUILD)/final.odb: $(STAMPS)/fill
-	$(call run,10_fill,INPUT=$(BUILD)/9_1_repair.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
+	$(call run,10_fill,INPUT=$(BUILD)/9_2_hold.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
 
 fill: $(BUILD)/final.odb
 
@@ -127,6 +137,12 @@ clock-report: $(BUILD)/final.odb
 	  grep -q "^PASS\|^FAIL" $(LOGS)/clock_report_$$corner.log || { tail -n 20 $(LOGS)/clock_report_$$corner.log; status=1; }; \
 	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(LOGS)/clock_report_$$corner.log || { echo "FAIL $$corner: the SPEF was not read whole"; status=1; }; \
 	done; cat $(REPORTS)/clock_report.txt; exit $$status
+
+# A false path between the clocks and a register clock delivered late must
+# each fail the report.
+clock-report-cases: $(BUILD)/final.odb
+	$(call fails,clock_report_no_path,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_no_path.sdc SPEF=$(BUILD)/final.spef CORNER=slow $(PINNED) flow/clock_report.tcl,FAIL slow: no max path from clk to s_axil_aclk)
+	$(call fails,clock_report_late_register_clock,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_late_register_clock.sdc SPEF=$(BUILD)/final.spef CORNER=fast $(PINNED) flow/clock_report.tcl,FAIL fast: hold from clk to s_axil_aclk is)
 
 # SCAN SHIFT SIMULATION
 # Icarus runs the final netlist on the kit's cell models with typical delays,

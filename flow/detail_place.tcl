@@ -106,6 +106,116 @@ foreach bterm [$block getBTerms] {
 puts "delay stream registers placed at their pins: [llength $port_registers]"
 set read_registers [concat $read_registers $port_registers]
 
+# PLACE QUERIES
+proc load_points {net} {
+  global dbu
+  set points {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend points [list $load [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return $points
+}
+proc point_span {points axis} {
+  set values [lsort -real [lmap point $points {lindex $point $axis}]]
+  return [expr {[lindex $values end] - [lindex $values 0]}]
+}
+
+# Points halved along their longer spread until each part holds at most
+# `size` points and spans at most `span` um in each direction.
+proc split_points {points size span} {
+  set axis [expr {[point_span $points 1] > [point_span $points 2] ? 1 : 2}]
+  if {[llength $points] <= $size && [point_span $points $axis] <= $span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_points [lrange $sorted $half end] $size $span]]
+}
+proc centre {points} {
+  global dbu
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+  return [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+}
+
+# SHARED TIES
+# Scan swap gave every tied pin a tie cell of its own, most of them on the
+# reset pins of flops without a reset. Pins within 80 um of each other now
+# share one tie, at most 8 to a tie, the kit's fanout limit. The kept tie goes
+# to the centre of its pins.
+foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set ties {}
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lappend ties $inst
+    lappend points {*}[load_points [[$inst findITerm $pin] getNet]]
+  }
+  set groups [split_points $points 8 80.0]
+  foreach group $groups tie [lrange $ties 0 [expr {[llength $groups] - 1}]] {
+    set net [[$tie findITerm $pin] getNet]
+    foreach point $group {
+      set load [lindex $point 0]
+      if {[$load getNet] ne $net} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    $tie setLocation {*}[centre $group]
+    $tie setPlacementStatus PLACED
+  }
+  foreach tie [lrange $ties [llength $groups] end] {
+    set net [[$tie findITerm $pin] getNet]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "$master: [llength $ties] cells before, [llength $groups] after"
+}
+
+# RESET TREES
+# Each synchronized reset reaches its flops through a tree planned like the
+# clock's. The reset pins are grouped by place, at most 8 within 150 um, and
+# each group gets a buffer at its centre; the buffers are grouped the same way,
+# level by level, and one buffer at their centre takes the reset from its
+# synchronizer. repair_design gave the core reset a fanout tree of 72 cells,
+# mostly sg13g2_buf_1, 4.9 ns long at the slow corner.
+set reset_buffers 0
+foreach name {core_rst_n u_regs.reset_n} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no reset net $name"
+  }
+  set points [load_points $net]
+  set pins [llength $points]
+  set level 0
+  while {$level == 0 || [llength $points] > 1} {
+    set parents {}
+    set span [expr {$level == 0 ? 150.0 : 1e9}]
+    foreach group [expr {[llength $points] > 8 ? [split_points $points 8 $span] : [list $points]}] {
+      set master [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_buffer_[incr reset_buffers]]
+      set branch [odb::dbNet_create $block reset_buffer_${reset_buffers}_net]
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation {*}[centre $group]
+      $buffer setPlacementStatus PLACED
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $branch
+      }
+      lappend parents [list [$buffer findITerm A] {*}[lmap value [centre $group] {expr {$value / double($dbu)}}]]
+    }
+    set points $parents
+    incr level
+  }
+  puts "reset $name: $pins pins, $level levels"
+}
+puts "reset tree buffers: $reset_buffers"
+global_connect
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
