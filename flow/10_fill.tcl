@@ -68,3 +68,15 @@ foreach lib $macro_libs {
 }
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $::env(SPEF)
+
+# The SPEF header's date is written as a fixed one, so that two builds of one
+# layout give the same file.
+set spef [open $::env(SPEF)]
+set text [read $spef]
+close $spef
+if {![regsub -line {^\*DATE ".*"$} $text {*DATE "Thu Jan  1 00:00:00 1970"} text]} {
+  error "no *DATE line in $::env(SPEF)"
+}
+set spef [open $::env(SPEF) w]
+puts -nonewline $spef $text
+close $spef

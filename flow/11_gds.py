@@ -99,7 +99,12 @@ for name, number in cut_layers.items():
     if cuts < expected.get(name, 0):
         errors.append(f"{name} has {cuts} cuts, the database {expected[name]}")
 
-final.write(gds_file)
+# The library and structure dates are written as zero, so that two builds of
+# one layout give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 
 # PICTURE
 view = pya.LayoutView()

@@ -43,4 +43,4 @@ set die [$block getDieArea]
 set microns [$block getDbUnitsPerMicron]
 set area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
 puts [exec python3 [file dirname [info script]]/13_handoff_liberty.py --raw $raw --output $::env(LIBERTY) \
-  --voltage $voltage --area $area --layout $::env(INPUT) --mode $mode --corner $corner]
+  --voltage $voltage --area $area --layout $::env(LAYOUT) --mode $mode --corner $corner]

@@ -142,10 +142,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
 # PATHS BETWEEN THE CLOCKS
 # Their worst slacks bound how far apart the chip may deliver the two clock
-# edges at the pins.
+# edges at the pins. The integration notes allow s_axil_aclk 0.18 ns late and
+# 0.28 ns early, so the fast corner's hold slacks may not fall below the
+# 0.188 and 0.287 ns that those figures came from.
+set hold_floors [dict create clk,s_axil_aclk 0.188 s_axil_aclk,clk 0.287]
 puts ""
 puts "PATHS BETWEEN THE CLOCKS (ns)"
-puts [format "%-28s %10s %10s" "launch to capture" setup hold]
+puts [format "%-28s %10s %10s %10s" "launch to capture" setup hold "hold floor"]
 foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
   set slacks {}
   foreach delay {max min} {
@@ -157,7 +160,12 @@ foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
     }
     lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
   }
-  puts [format "%-28s %10s %10s" "$launch to $capture" {*}$slacks]
+  set floor [expr {$corner eq "fast" ? [dict get $hold_floors $launch,$capture] : "-"}]
+  puts [format "%-28s %10s %10s %10s" "$launch to $capture" {*}$slacks $floor]
+  if {$floor ne "-" && [lindex $slacks 1] ne "-" && [lindex $slacks 1] < $floor} {
+    lappend failures [format "hold from %s to %s is %.3f ns, under the %.3f ns that the chip is allowed" \
+      $launch $capture [lindex $slacks 1] $floor]
+  }
 }
 
 puts ""

@@ -229,16 +229,35 @@ def session(work, database, parasitics, sdc, corner, window):
     return figures
 
 
-def power(work, database, parasitics, sdc):
+def power(work, database, parasitics, sdc, tables=None):
     results = {corner: {} for corner in CORNERS}
     started = time.time()
     for window in WINDOWS:
-        with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+        with ThreadPoolExecutor(max_workers=len(CORNERS) + 1) as pool:
             jobs = {corner: pool.submit(session, work, database, parasitics, sdc, corner, window) for corner in CORNERS}
+            if tables and window == "busy":
+                jobs["tables"] = pool.submit(recovery_tables, work, database, parasitics, sdc, tables)
             for corner, job in jobs.items():
-                results[corner][window] = job.result()
+                if corner in CORNERS:
+                    results[corner][window] = job.result()
+                else:
+                    job.result()
         (work / f"{window}_activity.vcd").unlink()
     return results, time.time() - started
+
+
+# The clock network by group, the registers by unit and the hold delay cells
+# by path, from the busy window at the typical corner.
+def recovery_tables(work, database, parasitics, sdc, tables):
+    log = work / "recovery_tables.log"
+    Path(tables).unlink(missing_ok=True)
+    run(["openroad", "-no_init", "-threads", "1", "-exit", "flow/recovery_tables.tcl"], log, 3600,
+        {"INPUT": str(database), "SPEF": str(parasitics or ""), "SDC": sdc, "VCD": str(work / "busy_activity.vcd"),
+         "SCOPE": SCOPE, "REPORT": str(tables)})
+    text = Path(tables).read_text() if Path(tables).is_file() else ""
+    for heading in ("clock network", "registers by unit", "hold delay cells by path"):
+        if not re.search(f"^{heading}", text, re.M):
+            raise Miss(f"the recovery tables {tables} have no '{heading}' table, see {log}")
 
 
 # REPORT
@@ -313,6 +332,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--tables")
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -321,13 +341,15 @@ def main():
         design, bench, plusargs, database, parasitics, inputs, models = prepare(arguments, work)
         build_seconds = build(design, bench, database, inputs, models, work)
         windows, run_seconds = simulate(work, plusargs)
-        results, power_seconds = power(work, database, parasitics, arguments.sdc)
+        results, power_seconds = power(work, database, parasitics, arguments.sdc, arguments.tables)
     except Miss as miss:
         print(f"FAIL: {miss}")
         return 1
 
     limit = arguments.limit
     report(arguments, plusargs, windows, results, (build_seconds, run_seconds, power_seconds), limit)
+    if arguments.tables:
+        print(f"recovery tables written to {arguments.tables}")
 
     faults = []
     for corner in CORNERS:

@@ -31,8 +31,10 @@ lane-latency:
 
 # IDLE POWER
 # The power reads the SPEF written beside the database where there is one.
+# The busy window also gives the tables of the clock network by group, the
+# registers by unit and the hold delay cells by path.
 idle-power:
-	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) --work $(OWN)/idle_power)
+	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) --work $(OWN)/idle_power --tables $(REPORTS)/recovery_tables.txt)
 
 # BAD INPUTS
 own-cases:

@@ -27,9 +27,13 @@ LAYOUT_GDS := $(BUILD)/final.gds
 LAYOUT_NETLIST := $(BUILD)/final.v
 LAYOUT_SPEF := $(BUILD)/final.spef
 
+# The text views name the final DEF and its sha256, since two builds of one
+# commit write the same DEF but not the same database.
+LAYOUT_DEF := $(BUILD)/final.def
+
 $(STAMPS)/handoff: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LAYOUT_ODB) $(LAYOUT_GDS) $(LAYOUT_NETLIST) $(LAYOUT_SPEF) > $@.new
+	@sha256sum $(LAYOUT_ODB) $(LAYOUT_DEF) $(LAYOUT_GDS) $(LAYOUT_NETLIST) $(LAYOUT_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LAYOUT, NETLIST AND PARASITICS
@@ -49,7 +53,7 @@ $(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff
 $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff flow/12_abstract.tcl flow/13_handoff_lef.py flow/13_check_lef.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run,12_abstract,INPUT=$(LAYOUT_ODB) LEF=$(HANDOFF_WORK)/$(DESIGN).abstract.lef $(PINNED) flow/12_abstract.tcl)
-	$(call run,13_handoff_lef,$(ODB_PYTHON) flow/13_handoff_lef.py --odb $(LAYOUT_ODB) --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --output $@)
+	$(call run,13_handoff_lef,$(ODB_PYTHON) flow/13_handoff_lef.py --odb $(LAYOUT_ODB) --layout $(LAYOUT_DEF) --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --output $@)
 	$(call run,13_check_lef,$(ODB_PYTHON) flow/13_check_lef.py --odb $(LAYOUT_ODB) --lef $@)
 	@grep -E "^(PASS|FAIL)" $(LOGS)/13_check_lef.log
 
@@ -58,7 +62,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff flow/12_views.tcl flow/13_handoff_
   $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run,12_views_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
-	  MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
+	  MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) LAYOUT=$(LAYOUT_DEF) \
 	  RAW=$(HANDOFF_WORK)/$*.raw.lib LIBERTY=$@ $(PINNED) flow/12_views.tcl)
 	$(call run,13_check_liberty_$*,INPUT=$(LAYOUT_ODB) LIBERTY=$@ VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
 	  SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc $(PINNED) flow/13_check_liberty.tcl)
@@ -72,7 +76,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(STAMPS)/handoff flow/13_handoff_sdc.tcl flow/13_ch
   $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run,13_handoff_sdc_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
-	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl)
+	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt LAYOUT=$(LAYOUT_DEF) OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl)
 	$(call run,13_check_sdc_$*,CORNER=$(call view_corner,$*) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef \
 	  SDC=$@ REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt $(STA) flow/13_check_sdc.tcl)
 	@sed -n '/^group/,$$p' $(LOGS)/13_check_sdc_$*.log | tee $(REPORTS)/handoff_sdc_$*.txt
