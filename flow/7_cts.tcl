@@ -233,7 +233,7 @@ detailed_placement
 # cluster gets a buffer at its centre. The cluster buffers are grouped the same
 # way, level by level, until at most 8 remain on the net. The tree builder's
 # binary tree took 1,544 buffers of the largest size for 5,199 sinks; this one
-# needs about one for every seven.
+# needs about one for every six.
 proc build_tree {net} {
   global dbu dbu_um tree_buffers
   set sinks {}
@@ -251,10 +251,15 @@ proc build_tree {net} {
   }
 
   # Registers that share a net with clock cells get cluster buffers of their
-  # own, so that the skew balance can delay them as a group.
+  # own, so that the skew balance can delay them as a group. Registers behind
+  # a leaf gate always get them: the gate is a small cell, and driving eight
+  # clock pins itself it gave them up to 0.21 ns of slew at the typical
+  # corner, over sign-off's 0.15 ns.
+  set driver [$net getFirstOutput]
+  set gated [expr {$driver ne "NULL" && [[$driver getInst] findITerm GATE] ne "NULL"}]
   set loads [concat $sinks $cells]
   set level 0
-  while {[llength $loads] > 8 || ($level == 0 && [llength $sinks] && [llength $cells])} {
+  while {[llength $loads] > 8 || ($level == 0 && [llength $sinks] && ([llength $cells] || $gated))} {
     set parents {}
     if {$level == 0} {
       set parts [expr {[llength $sinks] ? [split_loads $sinks] : {}}]

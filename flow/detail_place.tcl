@@ -112,8 +112,10 @@ proc load_points {net} {
   set points {}
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} continue
-    lassign [[$load getInst] getLocation] x y
-    lappend points [list $load [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend points [list $load $x $y]
   }
   return $points
 }
@@ -145,7 +147,9 @@ proc centre {points} {
 # Scan swap gave every tied pin a tie cell of its own, most of them on the
 # reset pins of flops without a reset. Pins within 80 um of each other now
 # share one tie, at most 8 to a tie, the kit's fanout limit. The kept tie goes
-# to the centre of its pins.
+# to the centre of its pins. SRAM pins share only with at most 3 others within
+# 20 um, because with 8 over 80 um the BIST address pins of a bank saw 0.52 ns
+# of slew at the typical corner, over the SRAM's 0.476 ns.
 foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set ties {}
   set points {}
@@ -154,7 +158,15 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     lappend ties $inst
     lappend points {*}[load_points [[$inst findITerm $pin] getNet]]
   }
-  set groups [split_points $points 8 80.0]
+  set groups {}
+  set macro_points [lmap point $points {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? $point : [continue]}}]
+  set cell_points [lmap point $points {expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [continue] : $point}}]
+  if {[llength $macro_points]} {
+    set groups [split_points $macro_points 4 20.0]
+  }
+  if {[llength $cell_points]} {
+    set groups [concat $groups [split_points $cell_points 8 80.0]]
+  }
   foreach group $groups tie [lrange $ties 0 [expr {[llength $groups] - 1}]] {
     set net [[$tie findITerm $pin] getNet]
     foreach point $group {
