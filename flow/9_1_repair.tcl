@@ -36,10 +36,11 @@ set before [net_pins $block]
 set masters [cell_masters $block]
 global_route -start_incremental
 
-# Sign-off's extraction read up to 0.26 ns more slew and 4 fF more load than
-# this estimate on pins that the repair had left just inside their limits,
-# so slew and capacitance are repaired to 80% of the limits.
-repair_design -slew_margin 20 -cap_margin 20
+# Sign-off reads every capacitance 12% over the nominal extraction at the slow
+# corner, and after this repair's rerouting one flop's net came out at 296 fF
+# (331 fF in sign-off, against 300 fF). Slew and capacitance are therefore
+# repaired to 70% of the limits.
+repair_design -slew_margin 30 -cap_margin 30
 
 # Setup is repaired to 1.3 ns, which reaches only the enables of a few leaf
 # clock gates, since every bank read path has more. Sign-off timed the worst
@@ -50,7 +51,7 @@ repair_timing -hold -hold_margin 0.08
 
 # Timing repair left one driver over the fanout limit (9 loads against 8), so
 # the limits are repaired once more after it.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30
 legalize_repair $block $masters
 reroute_repair $block $before $reports 9_1
 report_design_area

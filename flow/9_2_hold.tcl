@@ -28,20 +28,21 @@ report_worst_slack -min -digits 3
 
 # REPAIR
 # Only endpoints under the margin are touched. Setup at the slow corner is not
-# loaded here, and the final timing and sign-off judge it. Slew and
-# capacitance are repaired to 80% of the limits once more, on the rerouted
-# wires: sign-off reads every capacitance 12% higher at the slow corner, and
-# one flop that the routed repair had left within its limit read 331 fF there
-# against 300 fF.
+# loaded here, and the final timing and sign-off judge it. The electrical
+# limits are left to the routed repair: repaired here as well, the fanout
+# repair counted the antenna diodes on a leaf gate's enable net as loads and
+# split it into two buffers of 450 and 400 fF, which gave the gates 2.8 ns of
+# slew.
 source [file dirname [info script]]/routed_eco.tcl
 set before [net_pins $block]
 set masters [cell_masters $block]
 set short [llength [find_timing_paths -path_delay min -slack_max 0.08 -group_path_count 1000 -endpoint_path_count 1]]
 puts "endpoints under 0.08 ns of hold at the fast corner: $short"
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.08
-legalize_repair $block $masters
-reroute_repair $block $before $reports 9_2
+if {$short} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.08
+  legalize_repair $block $masters
+  reroute_repair $block $before $reports 9_2
+}
 report_design_area
 write_db $::env(OUTPUT)
