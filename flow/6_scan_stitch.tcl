@@ -120,7 +120,12 @@ foreach port {clk s_axil_aclk} {
 # STITCH
 # Port buffers sit at the scan pins. Synthesis left each scan_out driven by a
 # buffer from a tie cell, and the last flop of the chain takes the tie's place.
+# A delay cell beside the first flop of each chain holds the port's path: the
+# scan input's delay counts from the mean clock arrival, and with the chain's
+# head on a late branch its hold came to 0.033 ns at the fast corner in
+# sign-off, where the routed repair had read 0.08 ns.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 proc new_net {block name} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
@@ -140,6 +145,13 @@ dict for {chain members} $chains {
   [$buffer findITerm A] connect [$scan_in getNet]
   set previous [new_net $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
+
+  set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$chain"]
+  $delay setLocation {*}[[lindex $members 0] getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $previous
+  set previous [new_net $block "scan_in_delayed_$chain"]
+  [$delay findITerm X] connect $previous
 
   foreach inst $members {
     set scan_data [$inst findITerm SCD]
