@@ -148,3 +148,38 @@ The clock tree was rebuilt after the first pass (Clock tree in the specification
      - minor
      - The paragraph lists every part of the clock network that toggles in idle.
      - ``make idle-power`` on the final layout
+
+Power and area recovery review
+------------------------------
+
+The plan for the power and area recovery of release 1.1 was reviewed in the same way before its layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The floorplan stage sized the core from the cell area at 54%. Ties shared before the floorplan would remove about 40,000 um2, give 472 rows in place of 477 and move every pin, and no check would fail, because the die-area goal is a maximum.
+     - serious
+     - The die and core are fixed at the outline of the frozen RTL (die 2,301.60 x 1,855.98 um), and the floorplan check compares them to the database unit. Utilization at the fixed outline is a reported figure. Ties are shared after placement.
+     - ``make ci-flow`` (check_floorplan) and its case flow_outline, a die one row lower, which fails
+   * - 23
+     - The tolerance on the alignment of the two clocks at the pins (``s_axil_aclk`` at most 0.18 ns late and 0.28 ns early) comes from the fast-corner hold slacks between the clocks. A tree change could lower them to about 0.05 ns while every limit still passed, and the chip would lose its tolerance unnoticed.
+     - moderate
+     - The clock report fails at the fast corner when hold from ``clk`` to ``s_axil_aclk`` falls below 0.188 ns or from ``s_axil_aclk`` to ``clk`` below 0.287 ns. A change to these floors is a change of the hand-off.
+     - ``make clock-report`` on the final layout, and its case clock_report_late_register_clock, ``s_axil_aclk`` 0.2 ns late, which fails
+   * - 24
+     - A new clock enable that is forced high changes only the power, which a bit-exact testbench cannot see, so its mutant would survive and the mutant bar could be missed.
+     - moderate
+     - The recovery uses no new RTL enable. The clock power is cut in the tree below the taps and in the balancing, and the RTL is unchanged.
+     - the mutant check of the sign-off command on the unchanged RTL
+   * - 25
+     - The text views named the layout database's sha256, the SPEF carried its ``*DATE`` line and the GDS its record dates, so two builds of one commit gave different checksums in the release record.
+     - minor
+     - The LEF, Liberty and SDC views name the final DEF and its sha256, the SPEF is written with a fixed date and the GDS without dates.
+     - the view checksums of two clean builds of one commit (runs/power_recovery.rst)

@@ -36,7 +36,7 @@ Hand-off views
      - constraints of one mode at one corner, with every port delay as a number
      - ``flow/13_handoff_sdc.tcl``
 
-The LEF, every Liberty view and every SDC begin with a comment that names the scripts that wrote them and the sha256 of the layout database that they were written from. The GDS, netlist and SPEF are byte copies of the layout's own files.
+The LEF, every Liberty view and every SDC begin with a comment that names the scripts that wrote them and the final DEF of the layout with its sha256, because two builds of one commit write the same DEF but not the same database. The GDS, netlist and SPEF are byte copies of the layout's own files. The SPEF is written with a fixed ``*DATE`` (1 January 1970) and the GDS with zero library and structure dates, so two builds of one commit give the same hand-off set.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -230,7 +230,7 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - 1.369 / 1.436 / 1.536 ns
      - 1.403 / 1.470 / 1.514 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------

@@ -253,6 +253,8 @@ Resets
 
 In scan mode (``scan_mode`` high) both synchronizers are bypassed and each domain is reset directly from its pin.
 
+Each synchronized reset reaches its flops through a tree that is planned like the clock's. The reset pins are grouped by place, at most 8 within 150 um, with an ``sg13g2_buf_4`` at the centre of each group. These buffers are grouped by eights under ``sg13g2_buf_8`` cells, level by level, and one buffer at the centre of the top level takes the reset from the synchronizer's scan bypass. The core reset reaches its 402 pins in four levels and the register reset its 237 pins in three. The release of each reset is timed as recovery and removal at every corner.
+
 No port accepts a transfer while the logic behind it is in reset. In reset the stream TREADY outputs, TVALID of the pixel stream, and the AXI4-Lite ready and valid outputs are low. A reset in mid-frame aborts the frame and discards every sample, delay word and pixel in flight.
 
 Clock gating
@@ -290,16 +292,16 @@ The ``clk`` pin stands in the east gap of the south row, away from the middle of
 
 - Below each root buffer the loads are split into groups no wider than 350 um, and each group hangs on a tap buffer at its centre. The taps are reached by a tree that halves them along their longer spread, with a buffer at the centre of each half. Clock wires longer than 350 um are buffered.
 - Synthesis gives one leaf gate to each enable, and some enables serve registers in every lane. A leaf gate whose registers span more than 300 um is copied once for each group of its registers, and each copy stands at its group's centre.
-- The tree builder builds only the short trees below the taps and the leaf gates, with a buffer every 100 um.
+- Below each tap, each leaf gate and the ``s_axil_aclk`` pin, the registers are grouped by place into clusters of at most 8, each with a buffer at its centre (``sg13g2_buf_4`` where the cluster spans less than 150 um, otherwise ``sg13g2_buf_8``). Registers that share a net with clock cells get clusters of their own, so that they can be delayed as a group. The cluster buffers and the clock cells are grouped the same way, level by level, until at most 8 remain on the net. This takes about one buffer for every six sinks, where the tree builder's binary tree took one for every three.
 - No clock net drives more than 8 loads, the kit's fanout limit. A net that still has more once the SRAM clock pins have joined the tree is halved by place, with a buffer for each part.
-- Every ``clk`` register is then brought up to the latest one by delay buffers. They are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once.
+- Every ``clk`` register is then brought up to the latest one by delay buffers (``sg13g2_buf_2``, the smallest buffer that drives a clock cell cleanly). They are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once.
 - Each SRAM clock pin joins the deepest tree net that all of its port registers share, so B_CLK never arrives after its read registers.
 - The ``s_axil_aclk`` tree is short, and a chain of buffers at its root brings its insertion delay to within 0.3 ns of ``clk``'s.
 
 Scan
 ----
 
-Full scan uses ``sg13g2_sdfrbpq_1``. Seven chains run on ``clk`` and one on ``s_axil_aclk``, so no chain crosses a domain and no lockup latch is needed. Chain *j* runs from ``scan_in[j]`` to ``scan_out[j]``, with chains 0 to 6 on ``clk`` and chain 7 on ``s_axil_aclk``. ``scan_en`` selects shift, and ``scan_mode`` bypasses the reset synchronizers and holds the design in test configuration. The scan ports stand in the RTL with their outputs tied low until the chains are stitched after global placement. In ``shift`` both clocks run at 25 MHz.
+Full scan uses ``sg13g2_sdfrbpq_1``. Seven chains run on ``clk`` and one on ``s_axil_aclk``, so no chain crosses a domain and no lockup latch is needed. Chain *j* runs from ``scan_in[j]`` to ``scan_out[j]``, with chains 0 to 6 on ``clk`` and chain 7 on ``s_axil_aclk``. ``scan_en`` selects shift, and ``scan_mode`` bypasses the reset synchronizers and holds the design in test configuration. The scan ports stand in the RTL with their outputs tied low until the chains are stitched after global placement. Each ``scan_in`` pin drives its chain through a buffer at the pin and a delay cell beside the chain's first flop, which holds the port's hold time at the fast corner. In ``shift`` both clocks run at 25 MHz.
 
 Timing budgets
 --------------
@@ -350,7 +352,7 @@ The six stages after the bank read register (E3 to E4 up to E8 to E9) must have 
 Floorplan
 ---------
 
-The core is sized for 54% utilization, counting the macros and the synthesized cells with scan flops in place, with a width-to-height ratio of 1.25. The six banks are 685.49 x 385.37 um each and the accumulator SRAM is 784.48 x 118.78 um, 1.68 mm2 of macros. With about 0.5 mm2 of cells the core is about 4.1 mm2, roughly 2,270 x 1,815 um. The outline is fixed at RTL freeze.
+The core is sized for 54% utilization, counting the macros and the synthesized cells with scan flops in place, with a width-to-height ratio of 1.25. The six banks are 685.49 x 385.37 um each and the accumulator SRAM is 784.48 x 118.78 um, 1.68 mm2 of macros. With about 0.5 mm2 of cells the core is about 4.1 mm2, roughly 2,270 x 1,815 um. The outline is fixed at RTL freeze, where the frozen RTL gave a core of 2,253.60 x 1,803.06 um (477 rows of 4,695 sites) and a die of 2,301.60 x 1,855.98 um. The floorplan stage sets these figures, and the floorplan check holds the die and core to them exactly, so cells recovered later lower the utilization rather than the outline.
 
 - The banks stand in two rows of three. The south row (lanes 0 to 2, west to east) sits on the core's bottom edge, mirrored about the x axis so that its pins face north. The north row (lanes 3 to 5) sits on the top edge with its pins facing south. The channel between the rows, about 1,000 um high, holds all the logic.
 - A row of three banks is 2,056.5 um plus two gaps. The gaps are sized from the south pins (about 124 pins at the 0.48 um Metal2 pitch need about 60 um), so about 70 um each. Only Metal5 crosses an SRAM, so the gaps carry the south pins and every north-south route. No macro is turned by 90 degrees, because the pins are vertical Metal2 stubs.

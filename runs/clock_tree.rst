@@ -149,4 +149,6 @@ The skew goal of 0.5 ns at the slow corner is met, and the fast-corner hold marg
 
 The worst setup slack fell by 0.09 ns, and is not a clock path. It is the recovery check of ``u_fill.lane_count[1]_reg`` against the core reset, whose synchronizer output reaches 402 reset pins through the scan bypass multiplexer and a fanout tree of 72 buffers built by ``repair_design``, most of them ``sg13g2_buf_1`` (4.9 ns from the synchronizer's Q to the reset pin at the slow corner). It is left as it is in this release.
 
+Correction: the paragraph above misreads the sign-off report. The path of +0.946 ns is the clock-gating check at the GATE pin of the leaf gate ``_26553_``, from ``s_axis_sample_tvalid``. The reset recovery path named above, the worst of the asynchronous group, had +3.685 ns in the same report (runs/power_recovery.rst, Timing correlation).
+
 The idle ratio on the workload fell from 8.38% to 6.03% at the typical corner (1.872 against 31.039 mW on the record run), both estimates from zero-delay activity with the final SPEF and propagated clocks. The earlier figure is that of the fifth run's layout, measured as now (commit 88d4aeb).

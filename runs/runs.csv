@@ -11,3 +11,7 @@ sixth whole sign-off: make signoff from a clean checkout against the record,ff4f
 two builds of the new clock tree from clean checkouts (the second with RELEASE=1),34bf723,GDS and full sign-off (SIGNOFF FAIL: clock net names and fanout),,,,0,0,612030,clock_tree.rst repeatability.rst
 seventh whole sign-off: make signoff RECORD=1 from a clean checkout with the balanced clock tree,3831441,GDS and full sign-off (SIGNOFF PASS),+0.946,0,+0.053,0,0,614650,signoff_seventh.rst clock_tree.rst
 release 1.0: make signoff RELEASE=1 from a clean checkout,4cd99f8,GDS and full sign-off with --release (SIGNOFF PASS with record),+0.946,0,+0.053,0,0,614650,release_1_0.rst
+first recovery layout: cluster clock tree, shared ties, reset trees, hold repaired to 0.1 ns before routing (make route in the working folder),406a908 with the changes of bad7f62 in part,final timing of the flow,+0.41,0,+0.03,0,0,561582,power_recovery.rst
+second recovery layout: hold to 0.05 ns before and 0.08 ns after routing, setup to 1.3 ns after routing, fast-corner hold stage (make route in the working folder),406a908 with the changes of bad7f62 but the clock tolerance,final timing of the flow and clock report (FAIL: hold from s_axil_aclk to clk 0.168 ns),+1.34,0,+0.07,0,0,558685,power_recovery.rst
+third recovery layout and first whole run: make signoff RECORD=1 from a clean checkout,e5d0914,GDS and full sign-off (SIGNOFF FAIL: clocks and electrical),+1.089,0,+0.055,0,0,559223,power_recovery.rst
+second whole run: make signoff RECORD=1 and make signoff from two clean checkouts,31f85c3,GDS and full sign-off (SIGNOFF FAIL: slack and electrical; both builds stopped in sign-off),-0.155,-0.290,+0.033,0,,,power_recovery.rst

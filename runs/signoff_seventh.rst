@@ -66,4 +66,6 @@ The record is not applicable in this run because ``--record`` wrote it. runs/sig
 
 The worst setup path is now a recovery check on the core reset's fanout tree (runs/clock_tree.rst, Result), not a bank read. The flow's own final timing (``make route`` on a second build of the same commit, whose final DEF is the same) read +1.16 ns there, and +0.05 ns of hold at the fast corner.
 
+Correction: the worst setup path of this run is the clock-gating check at the GATE pin of the leaf gate ``_26553_``, from ``s_axis_sample_tvalid`` (+0.946 ns), not the reset recovery, which had +3.685 ns (runs/power_recovery.rst, Timing correlation).
+
 The hand-off set of this run passed its read-back checks, and ``make handoff-cases``, ``make own-cases`` and ``make frame-cases`` on the second build saw every case fail with its message. The hand-off files and their sha256 are listed in the run's summary.

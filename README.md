@@ -48,7 +48,7 @@ It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design
 
 `make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout the release run took 62 minutes with eight threads for detailed routing and four for the other stages (runs/release_1_0.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
 
-Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`).
+Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report` (and its bad inputs, `make clock-report-cases`), `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`).
 
 ## Contents
 
