@@ -138,12 +138,12 @@ Power
 
 VDD and VSS are the vertical TopMetal1 straps and the ring. The chip joins them from TopMetal2 through TopVia2 over the straps. Where two TopMetal2 lines wider than 5 um run side by side for more than 50 um, they must stay 5 um apart (the kit's TM2.bR), straps and rings included. The block has no TopMetal2 of its own, so the rule falls only on the chip's grid above it.
 
-The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (67.2 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.473 mV, or 0.039% (sign-off, record run of commit 3831441). That leaves about 1.96% of the budget to the chip's grid down to those pins.
+The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (63.5 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.475 mV, or 0.040% (sign-off, record run of commit 4533097). That leaves about 1.96% of the budget to the chip's grid down to those pins.
 
 Power figures
 ~~~~~~~~~~~~~
 
-Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power``, record run of commit 3831441). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
+Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power``, record run of commit 4533097). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -158,61 +158,61 @@ Idle and busy power of the standard cells, from the testbench's workload run (``
      - idle ratio
    * - slow
      - idle
-     - 1.213 mW
-     - 0.277 mW
+     - 1.081 mW
+     - 0.274 mW
      - 0.012 mW
-     - 1.502 mW
+     - 1.367 mW
      - 0.024 mW
-     - 5.95%
+     - 6.13%
    * - slow
      - busy
-     - 9.542 mW
-     - 12.336 mW
-     - 3.363 mW
-     - 25.241 mW
+     - 6.745 mW
+     - 12.244 mW
+     - 3.323 mW
+     - 22.311 mW
      - 27.165 mW
      - 
    * - typical
      - idle
-     - 1.538 mW
-     - 0.330 mW
+     - 1.370 mW
+     - 0.329 mW
      - 0.003 mW
-     - 1.872 mW
+     - 1.701 mW
      - 0.004 mW
-     - 6.03%
+     - 6.22%
    * - typical
      - busy
-     - 12.170 mW
-     - 14.601 mW
-     - 4.268 mW
-     - 31.039 mW
+     - 8.588 mW
+     - 14.528 mW
+     - 4.217 mW
+     - 27.333 mW
      - 35.882 mW
      - 
    * - fast
      - idle
-     - 1.930 mW
+     - 1.710 mW
      - 0.401 mW
-     - 0.008 mW
-     - 2.339 mW
+     - 0.007 mW
+     - 2.118 mW
      - 0.011 mW
-     - 6.08%
+     - 6.26%
    * - fast
      - busy
-     - 15.357 mW
-     - 17.750 mW
-     - 5.388 mW
-     - 38.495 mW
+     - 10.810 mW
+     - 17.719 mW
+     - 5.322 mW
+     - 33.852 mW
      - 47.613 mW
      - 
 
-Every figure is an estimate. The activity comes from a zero-delay simulation, which has no glitches, so the logic column is low most of all. The SPEF has one extraction corner, used at all three. The SRAM column rests on the SRAM Liberty's own power model, and the fast corner pairs the cells at -40 C with the SRAMs' nearest view at -55 C. The idle ratio is the standard cells' idle power against their busy power, and the specification's limit is 15%. Sign-off's own power analysis of the workload at the typical corner gives 67.17 mW in total, of which 35.91 mW in the SRAMs and 12.17 mW in the clock network.
+Every figure is an estimate. The activity comes from a zero-delay simulation, which has no glitches, so the logic column is low most of all. The SPEF has one extraction corner, used at all three. The SRAM column rests on the SRAM Liberty's own power model, and the fast corner pairs the cells at -40 C with the SRAMs' nearest view at -55 C. The idle ratio is the standard cells' idle power against their busy power, and the specification's limit is 15%. Sign-off's own power analysis of the workload at the typical corner gives 63.47 mW in total, of which 35.91 mW in the SRAMs and 8.59 mW in the clock network (release 1.0: 67.17 mW and 12.17 mW).
 
 Clocks
 ------
 
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report``, record run of commit 3831441).
+The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report``, record run of commit 4533097).
 
 .. list-table::
    :header-rows: 1
@@ -221,16 +221,16 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - ``clk`` min / mean / max
      - ``s_axil_aclk`` min / mean / max
    * - slow (1.08 V, 125 C)
-     - 3.194 / 3.342 / 3.552 ns
-     - 3.297 / 3.452 / 3.551 ns
+     - 3.339 / 3.516 / 3.745 ns
+     - 3.253 / 3.604 / 3.823 ns
    * - typical (1.20 V, 25 C)
-     - 2.020 / 2.117 / 2.248 ns
-     - 2.057 / 2.160 / 2.223 ns
+     - 2.114 / 2.230 / 2.372 ns
+     - 2.027 / 2.256 / 2.390 ns
    * - fast (1.32 V, -40 C)
-     - 1.369 / 1.436 / 1.536 ns
-     - 1.403 / 1.470 / 1.514 ns
+     - 1.401 / 1.505 / 1.610 ns
+     - 1.377 / 1.530 / 1.613 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.1 layout has 0.283 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.405 ns the other way at the fast corner (``make clock-report``, record run of commit 4533097), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------

@@ -184,6 +184,8 @@ The scan stage gave every tied pin a tie cell of its own. After global placement
     sg13g2_tiehi: 5006 cells before, 1234 after
     sg13g2_tielo: 1330 cells before, 542 after
 
+The final layout of the third whole run holds 1,234 ``sg13g2_tiehi`` and 540 ``sg13g2_tielo`` cells (12,875 um2 against 45,926 um2 in release 1.0). Which later stage removed the two ``sg13g2_tielo`` cells was not traced.
+
 Core reset
 ----------
 
@@ -334,14 +336,171 @@ The release 1.0 records named the core reset's recovery check as the worst setup
      - +0.946 ns
      - -0.210 ns
 
-The two SPEFs give the same wire capacitance on the a21oi's net (99.6 fF), and both timers read the same cell Liberty. Sign-off's report shows 12 fF more load there and 0.15 ns more slew. The cause of the extra load was not traced. A weak cell driving a long net turns that difference into 0.1 ns, and every stage of the path has its share, so the flow's setup repair after routing now aims at 1.3 ns, which reaches only these gating paths and a few sequencer registers.
+The flow's SPEF and sign-off's typical one give the same wire capacitance on the a21oi's net (99.6 fF). Sign-off extracts once and writes its slow and fast SPEFs with the capacitance unit scaled, ``*C_UNIT 1.12 PF`` for the slow corner and ``*C_UNIT 0.88 PF`` for the fast one, with the resistance unchanged (read in the sign-off run of commit 4533097, ``build/signoff/daisy_dmas/parasitics/``). 99.6 fF times 1.12 is 111.6 fF, and with the 8.4 fF of pins that is the 120 fF of sign-off's report: the 12 fF are the slow corner's maximum capacitance, which the flow, reading its one nominal SPEF at every corner, does not apply. On this path a weak cell driving a long net turns them into 0.115 ns, and the rest of the 0.21 ns comes from the other reference register and the slower input stages. The flow's setup repair after routing now aims at 1.3 ns, which reaches only these gating paths and a few sequencer registers. The same scaling makes sign-off's fast-corner hold on long port and scan nets read lower than the flow's (Second whole run). The flow does not yet read the scaled capacitance; this is left open.
+
+On the layout of the third whole run (below), the flow's final timing (``make final_timing`` on the second clean build) reads +1.332 ns on the same gating path against sign-off's +1.131 ns, +5.767 ns on the core reset's recovery against +5.536 ns, and +0.08 ns of hold at the fast corner against +0.063 ns: the flow is still about 0.2 ns optimistic on setup and 0.02 ns on hold.
 
 Views that repeat
 -----------------
 
-The LEF, Liberty and SDC views named the layout database's sha256, which differs between builds in about 2,200 bytes, so the views did too. They now name the final DEF and its sha256. The SPEF is written with a fixed ``*DATE "Thu Jan  1 00:00:00 1970"`` and the GDS with zero library and structure dates (``flow/10_fill.tcl``, ``flow/11_gds.py``).
+The LEF, Liberty and SDC views named the layout database's sha256, which differs between builds in about 2,200 bytes, so the views did too. They now name the final DEF and its sha256. The SPEF is written with a fixed ``*DATE "Thu Jan  1 00:00:00 1970"`` and the GDS with zero library and structure dates (``flow/10_fill.tcl``, ``flow/11_gds.py``). In the third whole run (below) the two clean builds of one commit wrote the same final DEF and all 16 files of the hand-off set byte for byte, GDS and SPEF included. The ``.odb`` files still differ between builds from global routing on; no hand-off file names or holds them.
 
 Clock report
 ------------
 
-The clock report fails at the fast corner when hold between the clocks falls below the 0.188 and 0.287 ns that the integration notes give the chip, and it fails when no path joins the clocks. Both branches were seen failing on bad inputs (``make clock-report-cases``): a false path from ``clk`` to ``s_axil_aclk`` and ``s_axil_aclk`` delivered 0.2 ns late.
+The clock report fails at the fast corner when hold between the clocks falls below the 0.188 and 0.287 ns that the integration notes give the chip, and it fails when no path joins the clocks. ``make clock-report-cases``, run on the second clean build of the third whole run (commit 4533097), saw both branches fail on bad inputs: a false path from ``clk`` to ``s_axil_aclk``, and ``s_axil_aclk`` delivered 0.2 ns late::
+
+    clock_report_no_path: fails as it should (FAIL slow: no max path from clk to s_axil_aclk)
+    clock_report_late_register_clock: fails as it should (FAIL fast: hold from clk to s_axil_aclk is)
+
+    FAIL fast: hold from clk to s_axil_aclk is 0.083 ns, under the 0.188 ns that the chip is allowed
+
+Third whole run
+---------------
+
+Two clean checkouts of commit 4533097 (the code of fa396cd, with documents) were built side by side: ``make signoff RECORD=1`` with four threads a stage and eight for detailed routing on cores 0 to 7, and ``make signoff`` on cores 7 to 14. Each built the layout in about 28 minutes. Both wrote the final DEF with sha256 ``dbcd6e1c0ed221b62b24cccbf5bd68b1efdd257b68457e0ffdcea091a19b6563`` and the same 16 hand-off files. The first ended in SIGNOFF PASS with every own check passing and wrote runs/signoff.csv::
+
+    signoff run signoff/daisy_dmas.toml --record: SIGNOFF PASS daisy_dmas: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record (exit 0, 1440 s)
+    check          result    time  figure
+    signoff        PASS     1440s  SIGNOFF PASS daisy_dmas: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    scan-sim       PASS      235s  SCAN PASS 8 chains, 771 shifts
+    four-state     PASS        7s  PASS: no control output is unknown after both resets on rtl, 1_synth, final
+    lane-latency   PASS        2s  PASS: every path from E0 reaches the pixel sum register in exactly 9 edges in each of 6 lanes
+    idle-power     PASS      296s  idle ratio 6.22% at the typical corner (1.7014 mW idle against 27.3327 mW busy), 6.13% slow, 6.26% fast, limit 15.0%
+    stage-balance  PASS        9s  spread 0.973 ns, from E4-E5 at 8.223 ns to E3-E4 at 9.196 ns, limit 1.50 ns
+    clock-report   PASS       37s  PASS fast
+    ci-flow        PASS        7s  utilization 53.97% at the fixed outline, aspect 1.250, core 2253.60 x 1803.06 um
+    handoff        PASS      152s  PASS: 16 files in build/flow/handoff, listed in daisy_dmas.sha256
+    frame-bench    PASS       40s  FRAME PASS: test=frame bit-exact against the model on the RTL in 3 s
+    clone record   PASS        0s  18 registers, 108 register copies, 116 copies of common gates, 0 tie cells.
+    PASS: sign-off and every own check
+
+The second build's sign-off failed only its record check, since it compared the layout with release 1.0's record (``failed: record``), and passed every own check.
+
+The worst setup path at the slow corner is still the gating check at ``_26553_/GATE`` from ``s_axis_sample_tvalid``, now +1.131 ns. The core reset's worst recovery check, from ``u_core_reset.stages[1]_reg`` to ``u_finalize.in_flight[0]_reg/RESET_B``, has +5.536 ns. The worst hold at the fast corner is the accumulator SRAM's ``A_DIN[10]`` from ``u_accum.ram_wdata[10]_reg``, +0.063 ns. The tables of this layout (``make idle-power``)::
+
+    group                             cells   internal  switching    leakage   total mW
+    wire buffers                         66    0.427    0.403    0.000    0.829
+    s_axil_aclk delay buffers            22    0.040    0.009    0.000    0.049
+    clk delay buffers                  1158    1.374    0.532    0.000    1.907
+    root gates                            4    0.010    0.004    0.000    0.014
+    root buffers                          5    0.029    0.097    0.000    0.126
+    SRAM clock buffers                   11    0.069    0.009    0.000    0.078
+    distribution                         32    0.213    0.269    0.000    0.482
+    taps                                 64    0.415    0.310    0.000    0.726
+    cluster tree buffers                961    1.882    2.064    0.000    3.946
+    leaf gates                          145    0.252    0.179    0.000    0.430
+    clock network                      2468    4.711    3.876    0.001    8.588
+
+    hold delay cells by path
+       335  scan shift, clk to clk
+       131  functional, from port to D/logic
+       101  functional, from clk to D
+        81  functional, from clk to D/SCD
+        77  functional, from port to D
+        34  SRAM inputs, from clk
+        24  functional, from s_axil_aclk to logic
+        10  scan shift, s_axil_aclk to s_axil_aclk
+         7  scan shift, port to clk
+       ...  (18 more in nine smaller classes)
+       820  hold delay cells
+
+    standard-cell area by kind
+    antenna diodes        183        996 um2
+    clock network        2468      34784 um2
+    flops                5186     329332 um2
+    hold delay cells      820      13390 um2
+    logic               13619     143365 um2
+    other buffers        2755      25347 um2
+    reset trees           146       2337 um2
+    ties                 1774      12875 um2
+    standard cells                562426 um2
+
+The clock network holds more cells than release 1.0's (2,468 against 2,385) and less than two thirds of the area: the 961 cluster buffers are mostly ``sg13g2_buf_4``, and the 1,158 delay buffers ``sg13g2_buf_2``. The hold cells launched from ``s_axil_aclk`` rose from 17 to 27, since the flow now repairs hold between the clocks against the chip's tolerance (Layouts before the whole run). The registers' power is unchanged (14.53 against 14.60 mW), since no enable was added.
+
+Before and after
+----------------
+
+All figures of release 1.1 come from the third whole run (commit 4533097), those of release 1.0 from its release run (commit 4cd99f8). Power is the own table's, at the typical corner in the busy window of the workload run, and an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - target
+   * - clock network, busy
+     - 12.170 mW
+     - 8.588 mW
+     - at most 9.5 mW
+   * - standard cells, busy
+     - 31.039 mW
+     - 27.333 mW
+     - at most 28.0 mW
+   * - standard-cell area
+     - 614,650 um2
+     - 562,426 um2
+     - at most 570,000 um2
+   * - core reset recovery, func, slow
+     - +3.685 ns
+     - +5.536 ns
+     - at least +2.0 ns
+   * - hold between the clocks, fast, ``clk`` to ``s_axil_aclk`` / ``s_axil_aclk`` to ``clk``
+     - +0.188 / +0.287 ns
+     - +0.283 / +0.405 ns
+     - at least +0.188 / +0.287 ns
+   * - worst setup, func, slow
+     - +0.946 ns
+     - +1.131 ns
+     - at least +0.946 ns
+   * - worst hold, fast
+     - +0.053 ns
+     - +0.063 ns
+     - at least +0.05 ns
+   * - ``clk`` register skew, slow
+     - 0.358 ns
+     - 0.406 ns
+     - at most 0.5 ns
+   * - ``s_axil_aclk`` mean insertion less ``clk``'s, slow / fast
+     - +0.111 / +0.034 ns
+     - +0.089 / +0.025 ns
+     - within 0.3 ns
+   * - port skew, ``clk``
+     - 0.165 ns
+     - 0.366 ns
+     - at most 0.5 ns
+   * - stage balance
+     - 0.653 ns
+     - 0.973 ns
+     - at most 1.5 ns
+   * - idle ratio, typical
+     - 6.03%
+     - 6.22%
+     - at most 15%
+   * - static IR drop
+     - 0.039%
+     - 0.040%
+     - 2% per rail
+   * - sign-off power of the workload, typical
+     - 67.17 mW
+     - 63.47 mW
+     - 
+   * - wire length
+     - 1,827,390 um
+     - 1,764,308 um
+     - 
+   * - tie cells
+     - 6,328, 45,926 um2
+     - 1,774, 12,875 um2
+     - 
+   * - hold delay cells
+     - 999, 16,313 um2
+     - 820, 13,390 um2
+     - 
+   * - every ``B_CLK`` ahead of its read registers, lane latency, DRC, LVS, antenna, coverage, mutants
+     - pass
+     - pass
+     - 
+
+The clock port skew, the ``clk`` register skew and the stage balance moved towards their limits. Each stays inside its limit with at least 0.09 ns to spare. The causes of these moves were not traced.

@@ -15,3 +15,4 @@ first recovery layout: cluster clock tree, shared ties, reset trees, hold repair
 second recovery layout: hold to 0.05 ns before and 0.08 ns after routing, setup to 1.3 ns after routing, fast-corner hold stage (make route in the working folder),406a908 with the changes of bad7f62 but the clock tolerance,final timing of the flow and clock report (FAIL: hold from s_axil_aclk to clk 0.168 ns),+1.34,0,+0.07,0,0,558685,power_recovery.rst
 third recovery layout and first whole run: make signoff RECORD=1 from a clean checkout,e5d0914,GDS and full sign-off (SIGNOFF FAIL: clocks and electrical),+1.089,0,+0.055,0,0,559223,power_recovery.rst
 second whole run: make signoff RECORD=1 and make signoff from two clean checkouts,31f85c3,GDS and full sign-off (SIGNOFF FAIL: slack and electrical; both builds stopped in sign-off),-0.155,-0.290,+0.033,0,,,power_recovery.rst
+third whole run: make signoff RECORD=1 and make signoff from two clean checkouts (same final DEF and hand-off set),4533097,GDS and full sign-off (SIGNOFF PASS; the second build failed only its record check against release 1.0),+1.131,0,+0.063,0,0,562426,power_recovery.rst signoff.csv

@@ -6,16 +6,16 @@ daisy_dmas,bench_idle_end_ns,12265
 daisy_dmas,bench_idle_start_ns,2265
 daisy_dmas,bench_single_pass_tile_cycles,1024
 daisy_dmas,bench_tile_cycles,88064
-daisy_dmas,cell_area_um2,614650
+daisy_dmas,cell_area_um2,562426
 daisy_dmas,core_area_um2,4.06338e+06
 daisy_dmas,die_area_um2,4.27172e+06
-daisy_dmas,excepted_endpoints,1300
+daisy_dmas,excepted_endpoints,1306
 daisy_dmas,exceptions,12
-daisy_dmas,hold_slack_ns,0.053272
+daisy_dmas,hold_slack_ns,0.062976
 daisy_dmas,max_delays_ns,10
 daisy_dmas,period_ns,10
-daisy_dmas,power_mw,67.1721
-daisy_dmas,setup_slack_ns,0.94635
+daisy_dmas,power_mw,63.4659
+daisy_dmas,setup_slack_ns,1.13098
 daisy_dmas,synth_cells,18746
-daisy_dmas,timed_endpoints,23261
-daisy_dmas,wire_length_um,1.82739e+06
+daisy_dmas,timed_endpoints,23264
+daisy_dmas,wire_length_um,1.76431e+06
