@@ -152,7 +152,7 @@ The clock tree was rebuilt after the first pass (Clock tree in the specification
 Power and area recovery review
 ------------------------------
 
-The plan for the power and area recovery of release 1.1 was reviewed in the same way before its layout work.
+These four cases concern the power and area recovery of release 1.1, on the outline of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The plan for the power and area recovery of release 1.1 was reviewed in the same
      - The tolerance on the alignment of the two clocks at the pins (``s_axil_aclk`` at most 0.18 ns late and 0.28 ns early) comes from the fast-corner hold slacks between the clocks. A tree change could lower them to about 0.05 ns while every limit still passed, and the chip would lose its tolerance unnoticed.
      - moderate
      - The clock report fails at the fast corner when hold from ``clk`` to ``s_axil_aclk`` falls below 0.188 ns or from ``s_axil_aclk`` to ``clk`` below 0.287 ns. A change to these floors is a change of the hand-off.
-     - ``make clock-report`` on the final layout, and its case clock_report_late_register_clock, ``s_axil_aclk`` 0.2 ns late, which fails
+     - ``make clock-report`` on the final layout, and ``make clock-report-cases``: clock_report_late_register_clock, ``s_axil_aclk`` 0.2 ns late, and clock_report_no_path, a false path between the clocks, each of which fails (runs/power_recovery.rst, Clock report)
    * - 24
      - A new clock enable that is forced high changes only the power, which a bit-exact testbench cannot see, so its mutant would survive and the mutant bar could be missed.
      - moderate
