@@ -416,7 +416,7 @@ The worst setup path at the slow corner is still the gating check at ``_26553_/G
     ties                 1774      12875 um2
     standard cells                562426 um2
 
-The clock network holds more cells than release 1.0's (2,468 against 2,385) and less than two thirds of the area: the 961 cluster buffers are mostly ``sg13g2_buf_4``, and the 1,158 delay buffers ``sg13g2_buf_2``. The hold cells launched from ``s_axil_aclk`` rose from 17 to 27, since the flow now repairs hold between the clocks against the chip's tolerance (Layouts before the whole run). The registers' power is unchanged (14.53 against 14.60 mW), since no enable was added.
+The clock network holds more cells than release 1.0's (2,468 against 2,385) and less than two thirds of the area: of the 961 cluster buffers 827 are ``sg13g2_buf_4`` and 134 ``sg13g2_buf_8``, and the 1,158 delay buffers are ``sg13g2_buf_2`` (counted in the final DEF). The hold cells launched from ``s_axil_aclk`` rose from 17 to 27, since the flow now repairs hold between the clocks against the chip's tolerance (Layouts before the whole run). The registers' power is unchanged (14.53 against 14.60 mW), since no enable was added.
 
 Before and after
 ----------------

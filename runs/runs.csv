@@ -16,3 +16,4 @@ second recovery layout: hold to 0.05 ns before and 0.08 ns after routing, setup 
 third recovery layout and first whole run: make signoff RECORD=1 from a clean checkout,e5d0914,GDS and full sign-off (SIGNOFF FAIL: clocks and electrical),+1.089,0,+0.055,0,0,559223,power_recovery.rst
 second whole run: make signoff RECORD=1 and make signoff from two clean checkouts,31f85c3,GDS and full sign-off (SIGNOFF FAIL: slack and electrical; both builds stopped in sign-off),-0.155,-0.290,+0.033,0,,,power_recovery.rst
 third whole run: make signoff RECORD=1 and make signoff from two clean checkouts (same final DEF and hand-off set),4533097,GDS and full sign-off (SIGNOFF PASS; the second build failed only its record check against release 1.0),+1.131,0,+0.063,0,0,562426,power_recovery.rst signoff.csv
+release 1.1: make signoff RELEASE=1 from a clean checkout,41929e9,GDS and full sign-off with --release (SIGNOFF PASS with record),+1.131,0,+0.063,0,0,562426,release_1_1.rst

@@ -8,7 +8,7 @@ The picture is the routed layout of the record run of commit 4533097 (written by
 
 ## Status
 
-**Release 1.1** recovers clock power and cell area on release 1.0's outline, pins, RTL and sign-off margins. Its layout is that of the record run, `make signoff RECORD=1` from a clean checkout of commit 4533097, which gave SIGNOFF PASS with every project check passing and wrote runs/signoff.csv. A second clean build of 4533097 wrote the same final DEF (sha256 `dbcd6e1c...`) and the same 16 hand-off files, byte for byte (runs/power_recovery.rst, Third whole run). The release run, `make signoff RELEASE=1` from a clean checkout of the release commit, is recorded in runs/release_1_1.rst. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst) and stays buildable from it. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). The pending list is empty.
+**Release 1.1 is commit 41929e9**, and the design is **signed off**. `make signoff RELEASE=1` from a clean checkout of that commit rebuilt the layout from synthesis to GDS, and `signoff run signoff/daisy_dmas.toml --release` gave SIGNOFF PASS with every figure equal to the record and every project check passing, the hand-off set included, in 47 minutes (runs/release_1_1.rst). Release 1.1 recovers clock power and cell area on release 1.0's outline, pins, RTL and sign-off margins. Its layout is that of the record run, `make signoff RECORD=1` from a clean checkout of commit 4533097, which gave SIGNOFF PASS with every project check passing and wrote runs/signoff.csv. A second clean build of 4533097 wrote the same final DEF (sha256 `dbcd6e1c...`) and the same 16 hand-off files, byte for byte (runs/power_recovery.rst, Third whole run). The release run wrote that DEF and those files a third time. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst); it was last built in its own release run. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). The pending list is empty.
 
 Release 1.1 targets, from the record run of 4533097 (power from the project's own table at the typical corner in the busy window of the workload run, an estimate; area from the final layout):
 
@@ -59,9 +59,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took under five minutes from an empty build folder in a clean clone with an empty HOME (commit 4cd99f8).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took under four minutes from an empty build folder in a clean clone with an empty HOME (commit 41929e9).
 
-`make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout the release run took 62 minutes with eight threads for detailed routing and four for the other stages (runs/release_1_0.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
+`make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout the release run of release 1.1 took 47 minutes with eight threads for detailed routing and four for the other stages (runs/release_1_1.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
 
 Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report` (and its bad inputs, `make clock-report-cases`), `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`).
 
