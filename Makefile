@@ -10,6 +10,12 @@ LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 CASES := $(BUILD)/cases
 
+# The own checks write beside the base layout unless make signoff points them
+# at the ECO's build folder.
+CHECK_BUILD ?= $(BUILD)
+CHECK_LOGS := $(CHECK_BUILD)/logs
+CHECK_REPORTS := $(CHECK_BUILD)/reports
+
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -threads 4 -exit
 
@@ -30,17 +36,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A stage runs with its log in $(LOGS) and its time in $(BUILD)/times.txt. It
-# fails when OpenSTA could not read the whole of a SPEF, since the nets that it
-# dropped would be timed without their wires.
+# A stage runs with its log in the logs folder of its build folder, $(BUILD)
+# unless a third argument names another, and its time in that folder's
+# times.txt. It fails when OpenSTA could not read the whole of a SPEF, since
+# the nets that it dropped would be timed without their wires.
 SPEF_MISREAD := WARNING STA-[0-9]+\] .*\.spef line
 define run
-	@mkdir -p $(LOGS) $(REPORTS)
-	@start=$$(date +%s); \
-	if $(2) > $(LOGS)/$(1).log 2>&1 && ! grep -q -E "$(SPEF_MISREAD)" $(LOGS)/$(1).log; then \
-	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt; \
+	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
+	@start=$$(date +%s); log=$(or $(3),$(BUILD))/logs/$(1).log; \
+	if $(2) > $$log 2>&1 && ! grep -q -E "$(SPEF_MISREAD)" $$log; then \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(or $(3),$(BUILD))/times.txt; \
 	else \
-	  tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	  tail -n 30 $$log; echo "$(1) failed, see $$log"; exit 1; \
 	fi
 endef
 
@@ -132,12 +139,12 @@ DETAILED := $(BUILD)/5_3_detail_place.odb
 BALANCE_DB ?= $(DETAILED)
 BALANCE_SPEF ?=
 
-stage-balance: $(DETAILED)
-	@mkdir -p $(LOGS) $(REPORTS)
-	@INPUT=$(BALANCE_DB) SPEF=$(BALANCE_SPEF) SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(LOGS)/stage_balance.log 2>&1; \
+stage-balance:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
+	@INPUT=$(BALANCE_DB) SPEF=$(BALANCE_SPEF) SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(CHECK_LOGS)/stage_balance.log 2>&1; \
 	status=$$?; \
-	grep -E "^(stage|E[0-9]-E[0-9]|Worst|spread|PASS|FAIL)" $(LOGS)/stage_balance.log | tee $(REPORTS)/stage_balance.txt; \
-	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(LOGS)/stage_balance.log; then tail -n 20 $(LOGS)/stage_balance.log; fi; \
+	grep -E "^(stage|E[0-9]-E[0-9]|Worst|spread|PASS|FAIL)" $(CHECK_LOGS)/stage_balance.log | tee $(CHECK_REPORTS)/stage_balance.txt; \
+	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(CHECK_LOGS)/stage_balance.log; then tail -n 20 $(CHECK_LOGS)/stage_balance.log; fi; \
 	exit $$status
 
 # CI CHECKS
@@ -194,11 +201,17 @@ flow-cases: $(CHECKED) $(DETAILED)
 
 # TESTS
 # Every step runs, and the target fails at the end if any of them failed.
-# The early sign-off reads the database with the lane clones in place.
+# The ECO's bench runs on the patched copy of the sources. The early sign-off
+# reads the database with the lane clones in place.
 test:
 	@failed=""; \
 	python3 -m pytest -q tests/test_model.py || failed="$$failed model"; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci_signoff || failed="$$failed bench"; \
+	if $(MAKE) --no-print-directory eco-src; then \
+	  signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage,mutants --out build/ci_signoff_eco || failed="$$failed eco-bench"; \
+	else \
+	  failed="$$failed eco-src"; \
+	fi; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
 	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \
@@ -219,5 +232,6 @@ placed-picture: $(REPORTS)/placed.png
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/views.mk

@@ -183,3 +183,44 @@ These four cases concern the power and area recovery of release 1.1, on the outl
      - minor
      - The LEF, Liberty and SDC views name the final DEF and its sha256, the SPEF is written with a fixed date and the GDS without dates.
      - the view checksums of two clean builds of one commit (runs/power_recovery.rst)
+
+Clamped-pixel count review
+--------------------------
+
+These five cases concern the ``SATURATED`` register of release 1.2, added as a functional ECO on the routed layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - A count on finalize's gated clock misses the clear at START. After a one-tile frame that clamps 128 pixels the gate is off, and it stays off until the first drain of the next frame, over 1,024 cycles after the START, so a read right after the START's B handshake returns 128 and the new frame counts on from 128.
+     - serious
+     - The count sits in the sequencer on the ungated ``clk`` and is cleared by the core's frame start. Finalize gives it a one-cycle clamp strobe, and an RTL assertion holds the strobe low whenever finalize's gate enable is low. Finalize's own gate enable is unchanged, so the first frame's pixel latency stays 37 cycles.
+     - ``test=saturation`` (a read right after a START that follows a frame with clamped pixels), ``make frame-cases`` on the patched RTL
+   * - 27
+     - The synthesis script gates groups of four or more flops, so the 17 count flops get a leaf gate of their own and a D input without a hold term. Copying only the D cones and hanging the clock pins on an existing cluster makes the count add one on every edge, and the gate's scan enable arrives tied low.
+     - serious
+     - The ECO copies every clock gate that the new synthesis puts on new registers, with its enable cone and its scan enable on ``scan_en``, and hangs the registers below it in clusters of at most 8.
+     - sign-off equiv and rtl on the ECO layout, and the scan shift simulation through every chain at its new length
+   * - 28
+     - Release 1.1 drives ``s_axil_rdata[16]`` from a tie, because synthesis removed the constant read-data bits. The new ``s_axil_rdata[16]_reg`` is neither a count flop nor in a register's input cone, so a cone copy leaves the port tied and a count of 65,536 reads as 0.
+     - serious
+     - The ECO copies the register as a scan flop on the ``s_axil_aclk`` chain, with a reset from the register domain's reset tree and a clock from the read channel's gate, and moves the port's buffer from the tie to its output. The structure allowance for the bit is dropped.
+     - the 512-tile frame in which every pixel clamps (``make frame-bench`` on the patched copy, 65,536 read), sign-off equiv and structure, and the floorplan and scan check on the ECO layout
+   * - 29
+     - With ``SIGNAL_COUNT`` 2, ``SHIFT`` 3 and samples 33 and -31,836 the rounded quotient is exactly -32,768, which the saturation rule leaves alone. Finalize's saturation branch tests the quotient before rounding and takes it, so a count built from that branch reads one too high.
+     - moderate
+     - The count is defined on the rounded quotient in the specification and the model, and finalize decides the strobe from the truncated quotient, its increment and whether the bits above it are all ones.
+     - ``test=saturation`` (that pixel beside pixels that clamp at both bounds), the model's finalize cases
+   * - 30
+     - With placement kept, a base cell resized in place keeps its origin and changes no kept item, so an except entry that names it matches no change and the frozen check fails on it.
+     - minor
+     - The except list names only base cells that the ECO removes or moves, as the check prints them, each with its reason. The ECO holds every base cell in its timing rounds, so none is resized.
+     - sign-off frozen on the ECO layout (cells_resized)
+

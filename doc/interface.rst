@@ -234,6 +234,12 @@ The register file sits in the ``s_axil_aclk`` domain. Addresses are byte address
      - 1
      - 1 to 512
      - tiles in one frame
+   * - 0x18
+     - ``SATURATED``
+     - R
+     - 0
+     - 
+     - bits 16:0 the number of clamped pixels of the current frame, or of the last frame once ``BUSY`` is clear; bits 31:17 read as 0
    * - 0x20 + 4j
      - ``COEF0`` to ``COEF7``
      - RW
@@ -242,6 +248,13 @@ The register file sits in the ``s_axil_aclk`` domain. Addresses are byte address
      - filter tap *j* in bits 15:0, signed Q1.14; bits 31:16 are ignored and read as 0
 
 Every other address reads as 0 with SLVERR and refuses writes with SLVERR.
+
+A pixel is counted in ``SATURATED`` when its rounded quotient in finalize lies outside the 16-bit range, above 32,767 or below -32,768, so that the saturation rule of the specification (Finalize) changes its value. A quotient that rounds to exactly -32,768 is not counted. The filter's own saturation is not counted. A frame holds at most 65,536 pixels, so the 17-bit count never wraps.
+
+- A START that is accepted clears the count. A read whose AR handshake follows the B handshake of the START write returns 0.
+- While ``BUSY`` is set, a read returns the number of pixels that finalize has completed so far. The order against a pixel in flight is free.
+- A read whose AR handshake follows the edge at which ``BUSY`` reads clear returns the frame's exact count, which stays until the next START or reset.
+- The count reads 0 after either reset, alone or together.
 
 Write outcomes
 ~~~~~~~~~~~~~~
@@ -254,7 +267,7 @@ A write is checked in this order, and the first rule that applies decides it. A 
    * - case
      - BRESP
      - effect
-   * - address unmapped, or ``STATUS``
+   * - address unmapped, ``STATUS`` or ``SATURATED``
      - SLVERR
      - none
    * - WSTRB not 0xF
@@ -263,7 +276,7 @@ A write is checked in this order, and the first rule that applies decides it. A 
    * - the core is in reset (``rst_n`` low or within its release)
      - SLVERR
      - none (only a write accepted before the hold-off can reach this case)
-   * - ``BUSY`` set, any register but ``STATUS``
+   * - ``BUSY`` set, any other register
      - SLVERR
      - none
    * - value out of range (whole 32-bit WDATA compared, coefficients aside)
@@ -341,4 +354,4 @@ Resets
      - aborted, ``BUSY`` clear
      - stream TREADY and pixel TVALID low; AXI4-Lite writes held off until two ``s_axil_aclk`` cycles after the core leaves reset, reads served
 
-After either reset the block is idle. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone).
+After either reset the block is idle. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone). ``SATURATED`` reads 0 after either reset, because the count is cleared with the core.

@@ -75,6 +75,8 @@ which lies in :math:`(-2^{35}, 2^{47})` and is held as a 48-bit signed number. T
 
 The result *u* saturates to the 16-bit range: values above 32,767 give 32,767 and values below -32,768 give -32,768. Because the halving is part of the rounded division, it never rounds twice, and an odd *v* (possible because :math:`r^2 \le 256 m`) is handled by the same rule.
 
+A pixel whose *u* lies outside the 16-bit range is counted as clamped, and the ``SATURATED`` register gives the count of the frame (interface notes, Registers). The count is decided on *u*, not on *a*. With ``SIGNAL_COUNT`` 2, ``SHIFT`` 3 and samples 33 and -31,836, :math:`R = -2763`, :math:`M = 31869` and :math:`v = -524295`, so :math:`a = -32769` and *u* = -32,768, which is in range and not counted.
+
 Band-pass filter
 ~~~~~~~~~~~~~~~~
 
@@ -215,6 +217,8 @@ Finalize and filter
 -------------------
 
 Finalize and the filter sustain one pixel every eight cycles, the rate of a single-pass tile. Finalize squares *R* in partial products over two stages, subtracts :math:`256 M`, divides with rounding and saturates. The filter folds its symmetric taps (:math:`h_j (x_{D-j} + x_{D-14+j})` for *j* = 0 to 6, then :math:`h_7 x_{D-7}`) and uses one 17 x 16 multiplier over eight cycles. Because the columns are interleaved, the filter history is one delay line of 56 values with taps every fourth entry. The output register at the east pins drives TDATA, TUSER (:math:`128 t + p`) and TLAST (*p* = 127).
+
+Finalize adds one register to its fifth stage, which tells whether the bits above the truncated quotient are all ones. It is taken from the difference from bit 17 + ``SHIFT`` up, so no second shifter is needed. From the fifth stage a one-cycle clamp strobe is registered, which separates a truncated -32,769 that rounds to -32,768 from a clamp. The sequencer counts the strobes in ``saturated`` on the ungated ``clk`` and clears the count at the frame start. Finalize's clock is stopped from a frame's last pixel until the next frame's first drain, over 1,024 cycles after the START, so a count on that clock would miss the clear. The strobe is high for exactly one ``clk`` cycle, because finalize's gate stays on while a pixel is in finalize, and an RTL assertion checks that the strobe is never high while the gate enable is low. The register file reads the count without a synchronizer, as it reads ``done_toggle``.
 
 Clocks, resets and gating
 -------------------------

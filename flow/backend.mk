@@ -1,5 +1,4 @@
 DETAILED := $(BUILD)/5_3_detail_place.odb
-SCAN_SIM := $(BUILD)/scan_sim
 
 # Four threads pinned for every stage, eight for detailed routing.
 FLOW_CPUS ?= 0-3
@@ -127,16 +126,19 @@ grid-picture: $(BUILD)/final.gds
 # CLOCK REPORT
 # Skew and insertion of each clock's registers and the bank read clocks, at
 # the slow, typical and fast corners on the final layout.
-clock-report: $(BUILD)/final.odb
-	@mkdir -p $(LOGS)
-	@rm -f $(REPORTS)/clock_report.txt
+CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(BUILD)/final.spef
+
+clock-report:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
+	@rm -f $(CHECK_REPORTS)/clock_report.txt
 	@status=0; for corner in slow typ fast; do \
-	  INPUT=$(BUILD)/final.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/final.spef CORNER=$$corner $(PINNED) flow/clock_report.tcl \
-	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^CORNER/,$$p' $(LOGS)/clock_report_$$corner.log >> $(REPORTS)/clock_report.txt; \
-	  grep -q "^PASS\|^FAIL" $(LOGS)/clock_report_$$corner.log || { tail -n 20 $(LOGS)/clock_report_$$corner.log; status=1; }; \
-	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(LOGS)/clock_report_$$corner.log || { echo "FAIL $$corner: the SPEF was not read whole"; status=1; }; \
-	done; cat $(REPORTS)/clock_report.txt; exit $$status
+	  INPUT=$(CLOCK_DB) SDC=$(FUNC_SDC) SPEF=$(CLOCK_SPEF) CORNER=$$corner $(PINNED) flow/clock_report.tcl \
+	    > $(CHECK_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^CORNER/,$$p' $(CHECK_LOGS)/clock_report_$$corner.log >> $(CHECK_REPORTS)/clock_report.txt; \
+	  grep -q "^PASS\|^FAIL" $(CHECK_LOGS)/clock_report_$$corner.log || { tail -n 20 $(CHECK_LOGS)/clock_report_$$corner.log; status=1; }; \
+	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(CHECK_LOGS)/clock_report_$$corner.log || { echo "FAIL $$corner: the SPEF was not read whole"; status=1; }; \
+	done; cat $(CHECK_REPORTS)/clock_report.txt; exit $$status
 
 # A false path between the clocks and a register clock delivered late must
 # each fail the report.
@@ -146,22 +148,27 @@ clock-report-cases: $(BUILD)/final.odb
 
 # SCAN SHIFT SIMULATION
 # Icarus runs the final netlist on the kit's cell models with typical delays,
-# shifting a random pattern through every chain at once.
+# shifting a random pattern through every chain at once. The chain lengths
+# come from the stitching report of the layout under test.
+SCAN_DB ?= $(BUILD)/final.odb
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_SIM := $(CHECK_BUILD)/scan_sim
+
 define scan_shift
 INPUT=$(1) NETLIST=$(2)/netlist.v SDF=$(2)/netlist.sdf $(PINNED) flow/scan_sim.tcl > $(2)/netlist.log 2>&1 && \
 iverilog -g2012 -gspecify -ginterconnect -s scan_sim_tb -o $(2)/scan_sim.vvp flow/scan_sim_tb.v $(2)/netlist.v $(SCAN_SIM_MODELS) \
   > $(2)/compile.log 2>&1 && \
 taskset -c $(firstword $(subst -, ,$(FLOW_CPUS))) vvp -n $(2)/scan_sim.vvp +sdf=$(2)/netlist.sdf \
-  $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(REPORTS)/scan_chains.txt) > $(2)/scan_sim.log 2>&1; \
+  $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(3)) > $(2)/scan_sim.log 2>&1; \
 grep -a -E "^(chain|SCAN)" $(2)/scan_sim.log | head -n 30; \
 grep -a -q "^SCAN PASS" $(2)/scan_sim.log
 endef
 
-scan-sim: $(BUILD)/final.odb
+scan-sim:
 	@mkdir -p $(SCAN_SIM)
-	@$(call scan_shift,$(BUILD)/final.odb,$(SCAN_SIM))
+	@$(call scan_shift,$(SCAN_DB),$(SCAN_SIM),$(SCAN_CHAINS))
 
 # A chain broken on purpose must fail the simulation.
 scan-sim-cases: $(BUILD)/final.odb
 	@mkdir -p $(CASES)/scan_broken_chain
-	$(call fails,scan_broken_chain,INPUT=$(BUILD)/final.odb ORDER=$(REPORTS)/scan_order.txt OUTPUT=$(CASES)/scan_broken_chain.odb $(PINNED) tests/cases/scan_broken_chain.tcl && $(call scan_shift,$(CASES)/scan_broken_chain.odb,$(CASES)/scan_broken_chain),SCAN FAIL chain 3)
+	$(call fails,scan_broken_chain,INPUT=$(BUILD)/final.odb ORDER=$(REPORTS)/scan_order.txt OUTPUT=$(CASES)/scan_broken_chain.odb $(PINNED) tests/cases/scan_broken_chain.tcl && $(call scan_shift,$(CASES)/scan_broken_chain.odb,$(CASES)/scan_broken_chain,$(REPORTS)/scan_chains.txt),SCAN FAIL chain 3)

@@ -6,7 +6,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-BENCH = "tests/own_four_state_tb.sv"
 TOP = "own_four_state_tb"
 SIMULATION_SECONDS = 600
 
@@ -40,15 +39,15 @@ def kit_models():
     ]
 
 
-def simulate(name, design, work):
-    missing = [str(path) for path in [Path(BENCH), *design, *kit_models()] if not Path(path).is_file()]
+def simulate(name, design, bench, work):
+    missing = [str(path) for path in [Path(bench), *design, *kit_models()] if not Path(path).is_file()]
     if missing:
         return False, "missing input", [f"missing file {path}" for path in missing]
 
     image = work / f"{name}.vvp"
     compile_log = work / f"{name}.compile.log"
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", TOP, "-o", str(image),
-               BENCH, *map(str, design), *map(str, kit_models())]
+               bench, *map(str, design), *map(str, kit_models())]
     with open(compile_log, "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
@@ -108,13 +107,15 @@ def simulate(name, design, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
-    parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--bench", default="tests/own_four_state_tb.sv")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design's")
     parser.add_argument("--netlist", nargs="*", default=[])
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    rtl = arguments.rtl if arguments.rtl else json.loads(Path("design.json").read_text())["files"]
+    rtl = arguments.rtl if arguments.rtl else json.loads(Path(arguments.design).read_text())["files"]
 
     designs = [("rtl", [Path(path) for path in rtl])]
     for netlist in arguments.netlist:
@@ -123,7 +124,7 @@ def main():
     failed = 0
     print(f"{'design':<12} {'result':<6} figure")
     for name, design in designs:
-        passed, figure, details = simulate(name, design, work)
+        passed, figure, details = simulate(name, design, arguments.bench, work)
         print(f"{name:<12} {'PASS' if passed else 'FAIL':<6} {figure}")
         for detail in details:
             print(f"  {detail}")

@@ -43,11 +43,11 @@ def prepare(arguments, work):
     for tool in ("openroad", "yosys", "verilator"):
         if shutil.which(tool) is None:
             raise Miss(f"{tool} is not installed")
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(arguments.design).read_text())
     bench = design["bench"]
     workload = [entry for entry in bench["plusargs"] if "+test=workload" in entry.split()]
     if len(workload) != 1:
-        raise Miss("design.json names no single +test=workload run")
+        raise Miss(f"{arguments.design} names no single +test=workload run")
     sram = kit_path("sg13g2_sram", "verilog")
     inputs = {
         "database": Path(arguments.db),
@@ -330,6 +330,7 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--spef")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
     parser.add_argument("--tables")

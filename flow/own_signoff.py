@@ -6,8 +6,6 @@ import sys
 import time
 from pathlib import Path
 
-CONFIGURATION = "signoff/daisy_dmas.toml"
-
 
 def run(command, log):
     started = time.time()
@@ -41,55 +39,69 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--make", required=True)
-    parser.add_argument("--logs", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--configuration", action="append", required=True)
+    parser.add_argument("--build", required=True, help="build folder of the layout under the own checks")
     parser.add_argument("--final-odb", required=True)
     parser.add_argument("--final-netlist", required=True)
+    parser.add_argument("--final-spef", required=True)
     parser.add_argument("--synth-netlist", required=True)
+    parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--design", default="design.json", help="design.json of the layout's RTL and bench")
+    parser.add_argument("--sources", default=".", help="folder of the layout's rtl, tb, model and tests")
     parser.add_argument("--clone-record", required=True)
-    parser.add_argument("--handoff-listing", required=True)
     parser.add_argument("--record", action="store_true")
     parser.add_argument("--release", action="store_true")
     arguments = parser.parse_args()
-    logs = Path(arguments.logs)
+    build = Path(arguments.build)
+    logs = build / "logs"
     logs.mkdir(parents=True, exist_ok=True)
     make = shlex.split(arguments.make) + ["--no-print-directory"]
 
     # SIGN-OFF COMMAND
-    command = ["signoff", "run", CONFIGURATION]
-    if arguments.record:
-        command.append("--record")
-    if arguments.release:
-        command.append("--release")
-    status, seconds, lines = run(command, logs / "signoff.log")
-    verdict = last(lines, r"^SIGNOFF [A-Z]+")
-    signoff_result = "PASS" if verdict.startswith("SIGNOFF PASS") else "FAIL"
-    if verdict.startswith("SIGNOFF OPEN") and status == 0:
-        signoff_result = "OPEN"
-    signoff_seconds = seconds
-    print(f"{' '.join(command)}: {verdict or 'no verdict'} (exit {status}, {seconds:.0f} s)")
+    verdicts = []
+    for configuration in arguments.configuration:
+        command = ["signoff", "run", configuration]
+        if arguments.record:
+            command.append("--record")
+        if arguments.release:
+            command.append("--release")
+        status, seconds, lines = run(command, logs / f"signoff_{Path(configuration).stem}.log")
+        verdict = last(lines, r"^SIGNOFF [A-Z]+")
+        result = "PASS" if verdict.startswith("SIGNOFF PASS") else "FAIL"
+        if verdict.startswith("SIGNOFF OPEN") and status == 0:
+            result = "OPEN"
+        verdicts.append((f"signoff {Path(configuration).stem}", result, seconds, verdict or "no verdict"))
+        print(f"{' '.join(command)}: {verdict or 'no verdict'} (exit {status}, {seconds:.0f} s)")
 
     # OWN CHECKS
     # Each is a make target of its own, run on the final layout where it
-    # takes a database, and judged by its exit status.
+    # takes a database, and judged by its exit status. Their logs, reports
+    # and work folders go under the layout's build folder.
+    sources = Path(arguments.sources)
     checks = [
-        ("scan-sim", "scan_sim", [], [r"^SCAN (PASS|FAIL)"]),
-        ("four-state", "four_state", [f"FOUR_STATE_NETLISTS={arguments.synth_netlist} {arguments.final_netlist}"],
+        ("scan-sim", "scan_sim", [f"SCAN_DB={arguments.final_odb}", f"SCAN_CHAINS={arguments.scan_chains}"],
+         [r"^SCAN (PASS|FAIL)"]),
+        ("four-state", "four_state",
+         [f"FOUR_STATE_NETLISTS={arguments.synth_netlist} {arguments.final_netlist}",
+          f"FOUR_STATE_DESIGN={arguments.design}", f"FOUR_STATE_BENCH={sources / 'tests' / 'own_four_state_tb.sv'}"],
          [r"^(PASS|FAIL):"]),
         ("lane-latency", "lane_latency", [f"LATENCY_DB={arguments.final_odb}"], [r"^(PASS|FAIL):"]),
-        ("idle-power", "idle_power", [f"POWER_DB={arguments.final_odb}"], [r"^idle ratio", r"^FAIL:"]),
-        ("stage-balance", "stage_balance",
-         [f"BALANCE_DB={arguments.final_odb}", f"BALANCE_SPEF={Path(arguments.final_odb).with_name('final.spef')}"],
+        ("idle-power", "idle_power",
+         [f"POWER_DB={arguments.final_odb}", f"POWER_SPEF={arguments.final_spef}", f"POWER_DESIGN={arguments.design}"],
+         [r"^idle ratio", r"^FAIL:"]),
+        ("stage-balance", "stage_balance", [f"BALANCE_DB={arguments.final_odb}", f"BALANCE_SPEF={arguments.final_spef}"],
          [r"^spread", r"^FAIL:"]),
-        ("clock-report", "clock_report", [], [r"^(PASS|FAIL)"]),
-        ("ci-flow", "floorplan", [], [r"^utilization", r"^FAIL:"]),  # floorplan and scan flops
-        ("handoff", "handoff", [], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
+        ("clock-report", "clock_report", [f"CLOCK_DB={arguments.final_odb}", f"CLOCK_SPEF={arguments.final_spef}"],
+         [r"^(PASS|FAIL)"]),
+        ("floorplan-check", "floorplan", [f"FLOORPLAN_DB={arguments.final_odb}"], [r"^FAIL:", r"^flops"]),
+        ("handoff", "handoff", [f"HANDOFF_BUILD={build}"], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
         # The 512-tile frame runs on the RTL, since its streams come from files
-        ("frame-bench", "frame_bench", [], [r"^FRAME (PASS|FAIL)"]),
+        ("frame-bench", "frame_bench", [f"FRAME_SOURCES={sources}"], [r"^FRAME (PASS|FAIL)"]),
     ]
     rows = []
     for target, key, variables, patterns in checks:
-        status, seconds, lines = run([*make, target, *variables], logs / f"own_{key}.log")
+        status, seconds, lines = run([*make, target, f"CHECK_BUILD={build}", *variables], logs / f"own_{key}.log")
         figure = last(lines, *patterns) or (lines[-1].strip() if lines else "no output")
         rows.append((target, "PASS" if status == 0 else "FAIL", seconds, figure, key))
 
@@ -103,28 +115,28 @@ def main():
 
     # SUMMARY
     pending = pending_keys("signoff/pending")
-    table = [f"{'check':<14} {'result':<6} {'time':>7}  figure"]
-    table.append(f"{'signoff':<14} {signoff_result:<6} {signoff_seconds:>6.0f}s  {verdict or 'no verdict'}")
+    width = max(len(row[0]) for row in verdicts + rows)
+    table = [f"{'check':<{width}} {'result':<6} {'time':>7}  figure"]
+    for name, result, seconds, verdict in verdicts:
+        table.append(f"{name:<{width}} {result:<6} {seconds:>6.0f}s  {verdict}")
     for name, result, seconds, figure, key in rows:
         listed = " (listed in signoff/pending)" if result == "FAIL" and key in pending else ""
-        table.append(f"{name:<14} {result:<6} {seconds:>6.0f}s  {figure}{listed}")
+        table.append(f"{name:<{width}} {result:<6} {seconds:>6.0f}s  {figure}{listed}")
 
     # Hand-off set, listed only when this run's views passed their checks
     handoff = next(row for row in rows if row[0] == "handoff")
-    listing = Path(arguments.handoff_listing)
+    listing = build / "reports" / "handoff.txt"
     if handoff[1] == "PASS" and listing.is_file():
         files = listing.read_text().splitlines()
-        table.append(f"hand-off set: {len(files)} files, each with its size in bytes and its sha256")
+        table.append(f"hand-off set of {build}: {len(files)} files, each with its size in bytes and its sha256")
         table += [f"  {line}" for line in files]
-    failed = [row[0] for row in rows if row[1] == "FAIL"]
-    if signoff_result == "FAIL":
-        failed.insert(0, "signoff")
+    failed = [row[0] for row in verdicts + rows if row[1] == "FAIL"]
     if failed:
         table.append(f"FAIL: {', '.join(failed)}")
-    elif signoff_result == "OPEN":
+    elif any(row[1] == "OPEN" for row in verdicts):
         table.append("OPEN: every own check passes, and sign-off fails only on its pending rows")
     else:
-        table.append("PASS: sign-off and every own check")
+        table.append("PASS: every sign-off run and every own check")
     Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.summary).write_text("\n".join(table) + "\n")
     print("\n".join(table))

@@ -1,40 +1,51 @@
-OWN := build/own
+OWN := $(CHECK_BUILD)/own
 FINAL_ODB := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 FINAL_NETLIST := $(BUILD)/final.v
 
 # The final netlist joins the four-state run once the layout has written it.
 FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v $(wildcard $(FINAL_NETLIST))
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_BENCH ?= tests/own_four_state_tb.sv
 LATENCY_DB ?= $(DETAILED)
 POWER_DB ?= $(DETAILED)
 POWER_SPEF ?= $(wildcard $(POWER_DB:.odb=.spef))
+POWER_DESIGN ?= design.json
+FLOORPLAN_DB ?= $(CHECKED)
 
-.PHONY: four-state lane-latency idle-power own-cases signoff
+.PHONY: four-state lane-latency idle-power floorplan-check own-cases signoff
 
-# Each check keeps its log in $(LOGS) and its result in $(REPORTS). The checks
-# name no flow stage as a prerequisite, so that a check never starts a rebuild
-# of the layout that it reads. make signoff builds the final layout first.
+# Each check keeps its log in $(CHECK_LOGS) and its result in $(CHECK_REPORTS).
+# The checks name no flow stage as a prerequisite, so that a check never starts
+# a rebuild of the layout that it reads. make signoff builds the final layouts
+# first.
 define own_check
-	@mkdir -p $(LOGS) $(REPORTS)
-	@$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
-	grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[INFO ORD" $(LOGS)/$(1).log | tee $(REPORTS)/$(1).txt; \
+	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
+	@$(2) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
+	grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[INFO ORD" $(CHECK_LOGS)/$(1).log | tee $(CHECK_REPORTS)/$(1).txt; \
 	exit $$status
 endef
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(call own_check,four_state,python3 flow/own_four_state.py --work $(OWN)/four_state --netlist $(FOUR_STATE_NETLISTS))
+	$(call own_check,four_state,python3 flow/own_four_state.py --work $(OWN)/four_state --design $(FOUR_STATE_DESIGN) --bench $(FOUR_STATE_BENCH) --netlist $(FOUR_STATE_NETLISTS))
 
 # LANE LATENCY
 lane-latency:
 	$(call own_check,lane_latency,INPUT=$(LATENCY_DB) $(OPENROAD) flow/own_lane_latency.tcl)
 
 # IDLE POWER
-# The power reads the SPEF written beside the database where there is one.
-# The busy window also gives the tables of the clock network by group, the
+# The power reads the SPEF written beside the database where there is one, and
+# the activity of the workload run of the bench that POWER_DESIGN names. The
+# busy window also gives the tables of the clock network by group, the
 # registers by unit and the hold delay cells by path.
 idle-power:
-	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) --work $(OWN)/idle_power --tables $(REPORTS)/recovery_tables.txt)
+	$(call own_check,idle_power,python3 flow/own_idle_power.py --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --design $(POWER_DESIGN) --sdc $(FUNC_SDC) --work $(OWN)/idle_power --tables $(CHECK_REPORTS)/recovery_tables.txt)
+
+# FLOORPLAN AND SCAN
+# The floorplan check of CI, here on the database that FLOORPLAN_DB names.
+floorplan-check:
+	$(call own_check,floorplan,INPUT=$(FLOORPLAN_DB) $(OPENROAD) flow/check_floorplan.tcl)
 
 # BAD INPUTS
 own-cases:
@@ -46,12 +57,15 @@ own-cases:
 # FRAME AT THE TILE LIMIT
 # The bench's run test=frame reads a frame of 512 tiles and the model's pixel stream for it from
 # files that tb/frame_streams.py writes, so it runs here on the RTL and not in the sign-off bench.
-FRAME := build/frame
+# FRAME_SOURCES may name a folder with its own rtl, tb, model and tests, such as the ECO's
+# patched copy; the run then starts in that folder with every RTL file in it.
+FRAME := $(CHECK_BUILD)/frame
+FRAME_SOURCES ?= .
 
 .PHONY: frame-bench frame-cases
 
 frame-bench:
-	$(call own_check,frame_bench,python3 tb/frame_run.py --work $(FRAME)/rtl)
+	$(call own_check,frame_bench,(cd $(FRAME_SOURCES) && python3 tb/frame_run.py --work $(abspath $(FRAME))/rtl $(if $(filter-out .,$(FRAME_SOURCES)),--rtl rtl/*.sv)))
 
 frame-cases: CASES := $(FRAME)/cases
 frame-cases:
@@ -60,18 +74,22 @@ frame-cases:
 	$(call fails,frame_gate_out,patch -s -o - rtl/daisy_dmas.sv tests/cases/frame_gate_out.patch > $(CASES)/frame_gate_out.sv && python3 tb/frame_run.py --work $(CASES)/frame_gate_out --rtl $(filter-out rtl/daisy_dmas.sv,$(RTL)) $(CASES)/frame_gate_out.sv,first frame after rst_n: tile 0 pixel latency 36 cycles)
 
 # SIGN-OFF
-# The command judges the final layout in full, then every own check runs on
-# it, and the table of their results goes to $(REPORTS)/own_checks.txt.
+# The command judges the base layout and the ECO's in full, then every own
+# check runs on the ECO's layout, the hand-off set is built from it, and the
+# table of their results goes to $(ECO_REPORTS)/own_checks.txt.
 # The recipe names a copy of MAKE, because make -n runs every line that names
 # MAKE itself and would start the whole sign-off.
 OWN_MAKE := $(MAKE)
 
-# RECORD=1 also writes the run's figures to runs/signoff.csv, and RELEASE=1
-# holds the run to the sign-off command's release bars (--release).
+# RECORD=1 also writes the runs' figures to runs/signoff.csv, and RELEASE=1
+# holds both runs to the sign-off command's release bars (--release).
 RECORD ?=
 RELEASE ?=
 
-signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
-	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --logs $(LOGS) --summary $(REPORTS)/own_checks.txt \
-	  --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --synth-netlist $(BUILD)/1_synth.v \
-	  --clone-record $(REPORTS)/clone_record.txt --handoff-listing $(HANDOFF_LISTING) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO)/1_synth.v
+	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(ECO_REPORTS)/own_checks.txt \
+	  --configuration signoff/$(DESIGN).toml --configuration signoff/$(DESIGN)_eco.toml \
+	  --build $(ECO) --final-odb $(ECO_FINAL_ODB) --final-netlist $(ECO)/final.v --final-spef $(ECO)/final.spef \
+	  --synth-netlist $(ECO)/1_synth.v --scan-chains $(ECO_REPORTS)/scan_chains.txt \
+	  --design eco/design.json --sources $(ECO_SRC) --clone-record $(REPORTS)/clone_record.txt \
+	  $(if $(RECORD),--record) $(if $(RELEASE),--release)

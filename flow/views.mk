@@ -1,6 +1,9 @@
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_LISTING := $(REPORTS)/handoff.txt
+# The hand-off set comes from the layout in HANDOFF_BUILD, the base's unless
+# make signoff names the ECO's, and goes into that build folder.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF := $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_BUILD)/handoff_work
+HANDOFF_LISTING := $(HANDOFF_BUILD)/reports/handoff.txt
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner)))
@@ -22,64 +25,64 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 # FINAL LAYOUT
 # The layout is hashed into a stamp rather than named as a prerequisite, so
 # that make handoff never starts a flow stage. make signoff builds it first.
-LAYOUT_ODB := $(BUILD)/final.odb
-LAYOUT_GDS := $(BUILD)/final.gds
-LAYOUT_NETLIST := $(BUILD)/final.v
-LAYOUT_SPEF := $(BUILD)/final.spef
+LAYOUT_ODB := $(HANDOFF_BUILD)/final.odb
+LAYOUT_GDS := $(HANDOFF_BUILD)/final.gds
+LAYOUT_NETLIST := $(HANDOFF_BUILD)/final.v
+LAYOUT_SPEF := $(HANDOFF_BUILD)/final.spef
 
 # The text views name the final DEF and its sha256, since two builds of one
 # commit write the same DEF but not the same database.
-LAYOUT_DEF := $(BUILD)/final.def
+LAYOUT_DEF := $(HANDOFF_BUILD)/final.def
 
-$(STAMPS)/handoff: FORCE
+$(HANDOFF_BUILD)/stamps/handoff: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(LAYOUT_ODB) $(LAYOUT_DEF) $(LAYOUT_GDS) $(LAYOUT_NETLIST) $(LAYOUT_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LAYOUT, NETLIST AND PARASITICS
-$(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_BUILD)/stamps/handoff
 	@mkdir -p $(@D)
 	cp $(LAYOUT_GDS) $@
 
-$(HANDOFF)/$(DESIGN).v: $(STAMPS)/handoff
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_BUILD)/stamps/handoff
 	@mkdir -p $(@D)
 	cp $(LAYOUT_NETLIST) $@
 
-$(HANDOFF)/$(DESIGN).spef: $(STAMPS)/handoff
+$(HANDOFF)/$(DESIGN).spef: $(HANDOFF_BUILD)/stamps/handoff
 	@mkdir -p $(@D)
 	cp $(LAYOUT_SPEF) $@
 
 # ABSTRACT
-$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff flow/12_abstract.tcl flow/13_handoff_lef.py flow/13_check_lef.py
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_BUILD)/stamps/handoff flow/12_abstract.tcl flow/13_handoff_lef.py flow/13_check_lef.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run,12_abstract,INPUT=$(LAYOUT_ODB) LEF=$(HANDOFF_WORK)/$(DESIGN).abstract.lef $(PINNED) flow/12_abstract.tcl)
-	$(call run,13_handoff_lef,$(ODB_PYTHON) flow/13_handoff_lef.py --odb $(LAYOUT_ODB) --layout $(LAYOUT_DEF) --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --output $@)
-	$(call run,13_check_lef,$(ODB_PYTHON) flow/13_check_lef.py --odb $(LAYOUT_ODB) --lef $@)
-	@grep -E "^(PASS|FAIL)" $(LOGS)/13_check_lef.log
+	$(call run,12_abstract,INPUT=$(LAYOUT_ODB) LEF=$(HANDOFF_WORK)/$(DESIGN).abstract.lef $(PINNED) flow/12_abstract.tcl,$(HANDOFF_BUILD))
+	$(call run,13_handoff_lef,$(ODB_PYTHON) flow/13_handoff_lef.py --odb $(LAYOUT_ODB) --layout $(LAYOUT_DEF) --abstract $(HANDOFF_WORK)/$(DESIGN).abstract.lef --output $@,$(HANDOFF_BUILD))
+	$(call run,13_check_lef,$(ODB_PYTHON) flow/13_check_lef.py --odb $(LAYOUT_ODB) --lef $@,$(HANDOFF_BUILD))
+	@grep -E "^(PASS|FAIL)" $(HANDOFF_BUILD)/logs/13_check_lef.log
 
 # TIMING MODELS
-$(HANDOFF)/$(DESIGN)_%.lib: $(STAMPS)/handoff flow/12_views.tcl flow/13_handoff_liberty.py flow/13_check_liberty.tcl flow/kit.tcl \
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_BUILD)/stamps/handoff flow/12_views.tcl flow/13_handoff_liberty.py flow/13_check_liberty.tcl flow/kit.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run,12_views_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
 	  MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) LAYOUT=$(LAYOUT_DEF) \
-	  RAW=$(HANDOFF_WORK)/$*.raw.lib LIBERTY=$@ $(PINNED) flow/12_views.tcl)
+	  RAW=$(HANDOFF_WORK)/$*.raw.lib LIBERTY=$@ $(PINNED) flow/12_views.tcl,$(HANDOFF_BUILD))
 	$(call run,13_check_liberty_$*,INPUT=$(LAYOUT_ODB) LIBERTY=$@ VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
-	  SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc $(PINNED) flow/13_check_liberty.tcl)
-	@grep -E "^(PASS|FAIL)" $(LOGS)/13_check_liberty_$*.log
+	  SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc $(PINNED) flow/13_check_liberty.tcl,$(HANDOFF_BUILD))
+	@grep -E "^(PASS|FAIL)" $(HANDOFF_BUILD)/logs/13_check_liberty_$*.log
 
 # CONSTRAINTS
 # Each mode and corner gets its own SDC with the port delays as numbers. It is
 # read back by OpenSTA on the hand-off netlist and parasitics alone, and its
 # port slacks must equal those of the committed SDC on the final layout.
-$(HANDOFF)/$(DESIGN)_%.sdc: $(STAMPS)/handoff flow/13_handoff_sdc.tcl flow/13_check_sdc.tcl flow/13_port_slacks.tcl flow/kit.tcl \
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/stamps/handoff flow/13_handoff_sdc.tcl flow/13_check_sdc.tcl flow/13_port_slacks.tcl flow/kit.tcl \
   $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run,13_handoff_sdc_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
-	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt LAYOUT=$(LAYOUT_DEF) OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl)
+	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt LAYOUT=$(LAYOUT_DEF) OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl,$(HANDOFF_BUILD))
 	$(call run,13_check_sdc_$*,CORNER=$(call view_corner,$*) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef \
-	  SDC=$@ REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt $(STA) flow/13_check_sdc.tcl)
-	@sed -n '/^group/,$$p' $(LOGS)/13_check_sdc_$*.log | tee $(REPORTS)/handoff_sdc_$*.txt
+	  SDC=$@ REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt $(STA) flow/13_check_sdc.tcl,$(HANDOFF_BUILD))
+	@sed -n '/^group/,$$p' $(HANDOFF_BUILD)/logs/13_check_sdc_$*.log | tee $(HANDOFF_BUILD)/reports/handoff_sdc_$*.txt
 
 # HAND-OFF SET
 # Every view present and not empty, the copies equal to the layout's own
