@@ -6,7 +6,9 @@ Daisy-DMAS integration notes
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off set into ``build/flow/handoff/`` from the final layout, and ``make signoff`` runs it once the layout is built. Every view is read back before the set is accepted, and the sign-off summary (``build/flow/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
+The hand-off set of release 1.2 comes from the ECO layout (``build/eco/final.*``). ``make signoff`` writes it into ``build/eco/handoff/`` once the base and the ECO are built, and ``make handoff`` alone writes release 1.1's set from the base layout into ``build/flow/handoff/`` (``make handoff HANDOFF_BUILD=build/eco`` gives the release 1.2 set). Every view is read back before the set is accepted, and the sign-off summary (``build/eco/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
+
+Release 1.2 changes the views in these ways. The pins, their shapes and the outline are release 1.1's, and so is the place of every cell that the ECO kept. ``s_axil_rdata[16]`` is now driven by a register (the ``SATURATED`` count's bit 16), where release 1.1 drove it from a tie, so the Liberty views give it a clock-to-output arc. Bits 31:17 are still tied low. Chains 2, 3, 4 and 7 are longer (Scan). The register map gains ``SATURATED`` at 0x18 (Registers).
 
 .. list-table::
    :header-rows: 1
@@ -279,12 +281,48 @@ The block keeps the specification's external delays. The time that is left insid
 
 Every output is driven by a register. The incoming ready signals (pixel TREADY, BREADY and RREADY) feed the next state of those registers directly, so they use part of their input budget inside the block.
 
+Registers
+---------
+
+The register file is specified in the interface notes (Daisy-DMAS interface, Registers). Its map, for the chip's software:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+   * - 0x00
+     - ``CONTROL`` (bit 0 ``START``)
+     - W
+   * - 0x04
+     - ``STATUS`` (bit 0 ``BUSY``)
+     - R
+   * - 0x08
+     - ``SIGNAL_COUNT``
+     - RW
+   * - 0x0C
+     - ``SHIFT``
+     - RW
+   * - 0x10
+     - ``STRIP_TILES``
+     - RW
+   * - 0x14
+     - ``FRAME_TILES``
+     - RW
+   * - 0x18
+     - ``SATURATED``, the clamped pixels of the current or last frame (release 1.2)
+     - R
+   * - 0x20 to 0x3C
+     - ``COEF0`` to ``COEF7``
+     - RW
+
 Scan
 ----
 
 Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``s_axil_aclk``. ``scan_en`` selects shift and enables every clock gate, and ``scan_mode`` bypasses both reset synchronizers. Both clocks shift at 25 MHz.
 
-Each chain is stitched by location after placement. The final netlist gives its order, from the ``SCD`` pin of each scan flop to the ``Q`` of the one before it, and the stitching stage also writes it to ``build/flow/reports/scan_order.txt``.
+Each chain is stitched by location after placement. The final netlist gives its order, from the ``SCD`` pin of each scan flop to the ``Q`` of the one before it. The stitching stage writes it to ``build/flow/reports/scan_order.txt``, and the ECO, whose 20 new flops join the chains that pass nearest them, to ``build/eco/reports/scan_order.txt``. The table gives the chains of release 1.2; release 1.1 had 707 flops on chain 2, 706 on chain 3, 707 on chain 4 and 239 on chain 7.
 
 .. list-table::
    :header-rows: 1
@@ -310,19 +348,19 @@ Each chain is stitched by location after placement. The final netlist gives its 
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 707
+     - 724
      - ``u_fill.head_tag[11]_reg``
      - ``u_sequencer.pixel[6]_reg``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 706
+     - 707
      - ``u_accum.pixel_root_carry[8]_reg``
      - ``u_sequencer.stage_valid[6]_reg``
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 707
+     - 708
      - ``u_sequencer.stage_tag[0][143]_reg``
      - ``u_finalize.tag_write_slot_reg``
    * - 5
@@ -340,11 +378,11 @@ Each chain is stitched by location after placement. The final netlist gives its 
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``s_axil_aclk``
-     - 239
+     - 240
      - ``s_axil_wready_reg``
      - ``u_regs.coefficients[77]_reg``
 
-A full load or unload takes 707 shift cycles. ``scan_mode`` is held high throughout a test and ``scan_en`` high while shifting. Each ``scan_out`` comes from its chain's last flop.
+A full load or unload takes 724 shift cycles (707 in release 1.1). ``scan_mode`` is held high throughout a test and ``scan_en`` high while shifting. Each ``scan_out`` comes from its chain's last flop.
 
 Timing exceptions
 -----------------

@@ -94,6 +94,25 @@ In the fifth whole sign-off run (runs/signoff_fifth.rst) the mutant draw caught 
 
 The interface notes give the pixel latency, and the two survivors at ``u_gate_out`` and at finalize's ``in_ready`` change exactly that figure: the first frame after a reset offers its first pixel after 36 cycles instead of 37. The frame run fails on copies that behave like them (``frame_gate_out`` and ``frame_finalize_ready`` above), but it is not among the runs that the mutant draw repeats, so the sign-off command still counts both as survivors. The read in a first pass changes only the drain's use of free cycles, which the interface notes leave free.
 
+Release 1.2 bench
+-----------------
+
+Release 1.1's testbench stays as it is. The ``SATURATED`` register is tested by eco/tb.patch, which make applies with the RTL and model patches to a copy in build/eco/src, and the ECO's sign-off configuration runs that copy's bench, coverage and mutants (signoff/daisy_dmas_eco.toml, eco/design.json). The patched bench holds every read of ``SATURATED`` to a range taken at its AR handshake: at least the clamped pixels already out on the pixel stream, at most those whose last delay word has been taken, and the value before a START or reset while that is in flight. The ``ready`` run's unmapped read moved from 0x18 to 0x1C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``test=saturation``
+     - a three-tile frame with clamps at both bounds beside the pixel whose quotient rounds to exactly -32,768 (count 151), ties at both bounds with a read right after the START's B handshake (0), a frame with input gaps and a held pixel stream, writes to 0x18 (SLVERR, nothing changed) and reads of 0x1C (SLVERR), a frame in which only the filter saturates (0), reads around the end of twelve frames, and a 512-tile frame in which every pixel clamps (65,536, bit 16 set), followed by a START that reads 0
+   * - ``test=saturation_resets``
+     - each reset alone and both together, while idle with a count held, in mid-frame and in the last drain, each followed by a read of ``SATURATED`` in the first cycle the slave accepts it (0); ``rst_n`` at every position of a START that follows a clamped frame
+
+The 512-tile frame of ``test=saturation`` needs no generated files, so it runs in the sign-off bench, and on both netlists. Ten copies of the RTL with a planted fault were each seen to fail a run: the -32,768 case counted, no clear at START, the count taken on the truncated quotient, the count without reset, a write to 0x18 answered OKAY, bit 16 dropped (caught only by the 512-tile frame), an exact -32,768 counted, 0x1C reading the count, the count frozen while ``BUSY``, and a wrong increment. The default mutant draw put no mutant in the count's logic. A draw with ``--seed 2`` put one there (``rounds_to_minimum`` stuck at 1), which ``test=saturation_resets`` caught. These copies and draws were run on an earlier form of the clamp strobe, which took the strobe from the fourth stage, and were not repeated on the final one.
+
+The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The patch's new registers move the random start state of seed 7 onto such a case, so the ECO's configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written. Release 1.1's configuration is unchanged.
+
 Not checked by the bench
 ------------------------
 

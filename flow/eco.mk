@@ -81,40 +81,41 @@ $(ECO_STAMPS)/route: flow/eco_route.tcl flow/kit.tcl $(ECO)/1_place.odb FORCE
 
 $(ECO)/2_route.odb: $(ECO_STAMPS)/route
 	$(call run,eco_route,INPUT=$(ECO)/1_place.odb CHANGED=$(ECO_REPORTS)/changed_nets.txt REPORTS=$(ECO_REPORTS) \
-	  ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/eco_route.tcl,$(ECO))
+	  ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ SPEF=$(ECO)/2_route.spef $(ROUTER) flow/eco_route.tcl,$(ECO))
 	@grep -E "^nets rerouted|antenna repair rounds|Number of violations" $(ECO)/logs/eco_route.log | tail -n 3
 
 eco_route: $(ECO)/2_route.odb
 
-# TIMING ROUNDS
-# Setup at the slow corner, then hold at the fast corner, each on its own
-# extraction scaled as sign-off scales it, with the base's cells held.
-$(ECO_STAMPS)/slow: flow/eco_timing.tcl flow/routed_eco.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) \
+# TIMING ROUND
+# Setup at the slow corner and hold at the fast corner in one round, on the
+# routing stage's extraction scaled as sign-off scales it, with the base's
+# cells held, then the routing script again on the nets that the repair
+# changed.
+$(ECO_STAMPS)/timing: flow/eco_timing.tcl flow/routed_eco.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) \
   $(ECO)/patch.json $(ECO)/2_route.odb FORCE
 	$(call stamp)
 
-$(ECO)/3_slow.odb: $(ECO_STAMPS)/slow
-	$(call run,eco_slow,CORNER=slow INPUT=$(ECO)/2_route.odb SDC=$(FUNC_SDC) PATCH=$(ECO)/patch.json REPORTS=$(ECO_REPORTS) \
-	  SPEF=$(ECO)/3_slow.spef ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/eco_timing.tcl,$(ECO))
-	@grep -E "^(worst slack|endpoints under|nets rerouted|antenna repair rounds)" $(ECO)/logs/eco_slow.log
+$(ECO)/3_repair.odb: $(ECO_STAMPS)/timing
+	$(call run,eco_timing,INPUT=$(ECO)/2_route.odb SPEF=$(ECO)/2_route.spef SDC=$(FUNC_SDC) PATCH=$(ECO)/patch.json \
+	  REPORTS=$(ECO_REPORTS) CHANGED=$(ECO_REPORTS)/repaired_nets.txt OUTPUT=$@ $(PINNED) flow/eco_timing.tcl,$(ECO))
+	@grep -E "^(worst slack|endpoints under|base cells resized|nets to reroute)" $(ECO)/logs/eco_timing.log
 
-$(ECO_STAMPS)/fast: flow/eco_timing.tcl flow/routed_eco.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) \
-  $(ECO)/patch.json $(ECO)/3_slow.odb FORCE
+$(ECO_STAMPS)/reroute: flow/eco_route.tcl flow/kit.tcl $(ECO)/3_repair.odb FORCE
 	$(call stamp)
 
-$(ECO)/4_fast.odb: $(ECO_STAMPS)/fast
-	$(call run,eco_fast,CORNER=fast INPUT=$(ECO)/3_slow.odb SDC=$(FUNC_SDC) PATCH=$(ECO)/patch.json REPORTS=$(ECO_REPORTS) \
-	  SPEF=$(ECO)/4_fast.spef ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/eco_timing.tcl,$(ECO))
-	@grep -E "^(worst slack|endpoints under|nets rerouted|antenna repair rounds)" $(ECO)/logs/eco_fast.log
+$(ECO)/4_reroute.odb: $(ECO_STAMPS)/reroute
+	$(call run,eco_reroute,INPUT=$(ECO)/3_repair.odb CHANGED=$(ECO_REPORTS)/repaired_nets.txt REPORTS=$(ECO_REPORTS) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ SPEF=$(ECO)/4_reroute.spef $(ROUTER) flow/eco_route.tcl,$(ECO))
+	@grep -E "^nets rerouted|antenna repair rounds|Number of violations" $(ECO)/logs/eco_reroute.log | tail -n 3
 
-eco_timing: $(ECO)/4_fast.odb
+eco_timing: $(ECO)/4_reroute.odb
 
 # FILL AND FINAL VIEWS
-$(ECO_STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(ECO)/4_fast.odb FORCE
+$(ECO_STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(ECO)/4_reroute.odb FORCE
 	$(call stamp)
 
 $(ECO_FINAL_ODB): $(ECO_STAMPS)/fill
-	$(call run,eco_fill,INPUT=$(ECO)/4_fast.odb OUTPUT=$@ DEF=$(ECO)/final.def NETLIST=$(ECO)/final.v SPEF=$(ECO)/final.spef \
+	$(call run,eco_fill,INPUT=$(ECO)/4_reroute.odb OUTPUT=$@ DEF=$(ECO)/final.def NETLIST=$(ECO)/final.v SPEF=$(ECO)/final.spef \
 	  VIAS=$(ECO_REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl,$(ECO))
 
 eco_fill: $(ECO_FINAL_ODB)
@@ -134,3 +135,12 @@ eco: $(ECO_FINAL_GDS)
 
 clean-eco:
 	rm -rf $(ECO)
+
+# TIMING CORRELATION
+# The worst paths of the ECO's sign-off run, timed again by the flow on the
+# final layout with sign-off's capacitance scaling.
+.PHONY: eco-correlation
+
+eco-correlation:
+	@python3 flow/eco_correlation.py --report build/signoff/$(DESIGN)_eco/report.json --odb $(ECO_FINAL_ODB) \
+	  --spef $(ECO)/final.spef --work $(ECO)/correlation --output $(ECO_REPORTS)/correlation.txt --openroad "$(PINNED)"

@@ -88,3 +88,14 @@ write_db $::env(OUTPUT)
 if {![design_is_routed -verbose]} {
   error "some nets are left unrouted"
 }
+
+# PARASITICS
+# Extracted after the database is written, since extraction drops the
+# router's patches, and a detailed routing later in the same session then
+# stopped on non-orthogonal wires (DRT-1010).
+read_liberty $cell_lib
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $::env(SPEF)

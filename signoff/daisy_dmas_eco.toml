@@ -11,8 +11,45 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "release 1.2 changes release 1.1's routed database by script, so its ports, pins and outline stay and none of its cells moves"
+# EXCEPT, WRITTEN BY flow/eco_except.py
+except = [
+  "_13139_", "_15624_", "_15625_", "_15626_", "_15627_", "_15628_",
+  "_15629_", "_15630_", "_15631_", "_15632_", "_15633_", "_15634_",
+  "_15635_", "_15636_", "_15637_", "_15638_", "_15639_", "_15640_",
+  "_15641_", "_15642_", "_15643_", "_15644_", "_15645_", "_15646_",
+  "_15647_", "_15648_", "_15649_", "_15650_", "_15651_", "_15652_",
+  "_15653_", "_15654_", "_15655_", "_15656_", "_15657_", "_15658_",
+  "_15659_", "_15660_", "_15661_", "_15662_", "_15663_", "_15664_",
+  "_15665_", "_15666_", "_15667_", "_15668_", "_15669_", "_15670_",
+  "_15671_", "_15672_", "_15673_", "_15674_", "_15675_", "_15676_",
+  "_15677_", "_15678_", "_15679_", "_15680_", "_15681_", "_15682_",
+  "_15683_", "_15684_", "_15685_", "_15686_", "_15687_", "_15688_",
+  "_15689_", "_15690_", "_15691_", "_15692_", "_15693_", "_15694_",
+  "_15695_", "_15696_", "_15697_", "_15698_", "_15699_", "_15700_",
+  "_15701_", "_15702_", "_15703_", "_15704_", "_15705_", "_15706_",
+  "_15707_", "_15708_", "_15709_", "_15710_", "_15711_", "_15712_",
+  "_15713_", "_15714_", "_15715_", "_15716_", "_15717_", "_15718_",
+  "_15719_", "_15720_", "_15721_", "_15722_", "_15723_", "_15724_",
+  "_15725_", "_15726_", "_15727_", "_15728_", "_15729_", "_15730_",
+  "_15731_", "_15732_", "_15733_", "_15734_", "_15735_", "_15736_",
+  "_15737_", "_15738_", "_15739_", "_15740_", "_15741_", "_15742_",
+  "_15743_", "_15744_", "_15745_", "_15746_", "_15747_", "_15748_",
+  "_15749_", "_15750_", "_15751_", "_15752_", "_15753_", "_15754_",
+  "_15755_", "_15756_", "_15757_", "_15758_", "_15759_", "_15760_",
+  "_15761_", "_15762_", "_15763_", "_15764_", "_15765_", "_15766_",
+  "_15767_", "_15768_", "_15769_", "_15770_", "_15771_", "_15772_",
+  "_15773_", "_15774_", "_15775_", "_15776_", "_15777_", "_15778_",
+  "_15779_", "_15780_", "_15781_", "_15782_", "_15783_", "_15784_",
+  "_26071_", "_26072_", "_26073_", "_26074_", "_26075_", "_26076_",
+  "_26436_", "_26437_", "fanout10253", "fanout10254", "fanout10255", "fanout10777",
+  "fanout10778", "fanout10897", "fanout10898", "fanout10899", "fanout10900", "fanout10901",
+  "fanout10902", "fanout10903", "fanout10904", "fanout10905", "fanout10906", "fanout10907",
+  "fanout10908", "fanout10909", "fanout10910", "fanout10911", "fanout10912", "fanout10913",
+  "fanout10914", "fanout10915", "fanout10916", "fanout10930", "fanout10931", "fanout10932",
+  "fanout10933", "fanout10934",
+]
+# END OF EXCEPT
+reason = "release 1.2 changes release 1.1's routed database by script, so its ports, pins and outline stay and no cell of it moves; the except list holds the base cells that the ECO removes, the old input cones of the read data and response registers and their 30 repair buffers, swept once the copied cones took their loads"
 
 [[mode]]
 name = "func"
