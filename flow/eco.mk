@@ -61,14 +61,14 @@ $(ECO)/patch.json: $(ECO_STAMPS)/patch
 
 eco_patch: $(ECO)/patch.json
 
-$(ECO_STAMPS)/place: flow/eco_place.tcl flow/routed_eco.tcl flow/kit.tcl $(BUILD)/final.odb $(ECO)/patch.json \
+$(ECO_STAMPS)/place: flow/eco_place.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/final.odb $(ECO)/patch.json \
   $(REPORTS)/scan_order.txt FORCE
 	$(call stamp)
 
 $(ECO)/1_place.odb: $(ECO_STAMPS)/place
 	$(call run,eco_place,BASE=$(BUILD)/final.odb PATCH=$(ECO)/patch.json ORDER=$(REPORTS)/scan_order.txt \
 	  ECO_ORDER=$(ECO_REPORTS)/scan_order.txt ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
-	  CHANGED=$(ECO_REPORTS)/changed_nets.txt REPORTS=$(ECO_REPORTS) OUTPUT=$@ $(PINNED) flow/eco_place.tcl,$(ECO))
+	  CHANGED=$(ECO_REPORTS)/changed_nets.txt SDC=$(FUNC_SDC) REPORTS=$(ECO_REPORTS) OUTPUT=$@ $(PINNED) flow/eco_place.tcl,$(ECO))
 	@grep -E "^(base cells removed|clock gate|chain|new cells)" $(ECO)/logs/eco_place.log
 
 eco_place: $(ECO)/1_place.odb

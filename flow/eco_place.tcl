@@ -541,8 +541,10 @@ close $table
 # put 92 new cells in the channel between banks 0 and 1, and their nets were
 # routed over bank 1, where only Metal5 is free, with shorts to its straps
 # that the router could not mend. A new cell whose first place falls in such
-# a blockage starts 10 um beyond its nearer edge instead.
-set margin [expr {10 * $dbu}]
+# a blockage starts 40 um beyond its nearer edge instead. With 10 um, 160 new
+# cells sat in the band above bank 1 where its pins leave, and the routing of
+# the repairs there ran at 8 minutes an iteration.
+set margin [expr {40 * $dbu}]
 foreach inst $added {
   lassign [dict get $places $inst] x y
   foreach blockage [$block getBlockages] {
@@ -593,6 +595,56 @@ puts [format "new cells: %d, base cells removed: %d, largest legalizing move %.1
 set stream [open $reports/eco_removed.txt w]
 puts $stream [join [lsort $removed] \n]
 close $stream
+
+# ELECTRICAL REPAIR
+# The copied cones come from synthesis unbuffered, and some base nets took
+# new loads past the fanout limit. They are repaired here on placement
+# estimates, so that the routing stage draws the buffers with the rest. The
+# nets that the ECO did not touch are held, and a base cell that the repair
+# resizes takes its master back.
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach lib $macro_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m55C} $lib]
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file dirname [info script]]/clock_tolerance.tcl
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells $dont_use]
+set held {}
+dict for {name terms} [net_pins $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} continue
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  lappend held $net
+}
+estimate_parasitics -placement
+set masters [cell_masters $block]
+repair_design
+
+# Hold of the new paths is repaired here too, on the routed clock tree and
+# placement estimates, to 0.1 ns against the flow's 0.06 ns after routing.
+# Repaired only after routing, the delay cells of the first trials landed in
+# the band above bank 1 and their routing took 8 minutes an iteration.
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+set restored 0
+dict for {name status} $base_status {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr restored
+  }
+}
+puts "base cells resized by the repair and restored: $restored"
+legalize_repair $block $masters
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # Nets whose pins changed, for the routing stage to draw again
 set stream [open $::env(CHANGED) w]
