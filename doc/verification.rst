@@ -111,6 +111,8 @@ Release 1.1's testbench stays as it is. The ``SATURATED`` register is tested by 
 
 The 512-tile frame of ``test=saturation`` needs no generated files, so it runs in the sign-off bench, and on both netlists. Ten copies of the RTL with a planted fault were each seen to fail a run: the -32,768 case counted, no clear at START, the count taken on the truncated quotient, the count without reset, a write to 0x18 answered OKAY, bit 16 dropped (caught only by the 512-tile frame), an exact -32,768 counted, 0x1C reading the count, the count frozen while ``BUSY``, and a wrong increment. The default mutant draw put no mutant in the count's logic. A draw with ``--seed 2`` put one there (``rounds_to_minimum`` stuck at 1), which ``test=saturation_resets`` caught. These copies and draws were run on an earlier form of the clamp strobe, which took the strobe from the fourth stage, and were not repeated on the final one.
 
+On the patched RTL the draw catches 27 of 30 mutants over all modules and 18 of 20 in control logic (90.0% and 90.0%, sign-off of the ECO layout). Four survivors are release 1.1's (``dmas_accum`` read in a first pass, the lane-free limit, ``full_count - 1`` bit 1, ``tiles_left[4]``, above). The fifth is new: ``u_finalize.difference_4[38]`` stuck at 1 in ``&difference_4[49:k]``. It changes the upper-ones register only for a negative difference whose bit 38 is 0, and no such difference occurs, because :math:`v > -2^{35}` (Daisy-DMAS specification, Finalize), so every negative difference has bits 49 to 35 set. No run can catch it, and the proof of the tool, which starts the difference register from any value, does not see the range.
+
 The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The patch's new registers move the random start state of seed 7 onto such a case, so the ECO's configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written. Release 1.1's configuration is unchanged.
 
 Not checked by the bench

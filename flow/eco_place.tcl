@@ -348,6 +348,49 @@ proc clock_nets {siblings} {
   return $nets
 }
 
+# A leaf gate's clock comes from the level of the tree that feeds the
+# base's own leaf gates of the same root, found through the sibling
+# registers' cluster buffers. Hung on a cluster of registers instead, the
+# copied gate and its cluster buffers put the count's registers 0.41 ns after
+# the latest base register at the slow corner (4.153 against 3.745 ns), and
+# the clk register skew rose from 0.406 to 0.812 ns.
+proc clock_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc gate_clock_nets {siblings} {
+  global block
+  set root [clock_source [lindex [clock_nets $siblings] 0]]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match u_gate_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_source $net] ne $root || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+  }
+  if {[llength $nets] == 0} {
+    error "no leaf gate of the base shares the clock root of [lindex $siblings 0]"
+  }
+  return $nets
+}
+
 set scan_enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
 
 # A register without a reset shares a tie of the base, as the base's own do.
@@ -379,7 +422,7 @@ foreach gate [dict get $patch gates] {
   }
   set place [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
   dict set places $inst $place
-  [$inst findITerm CLK] connect [nearest_with_room [clock_nets [dict get $gate clock siblings]] $place]
+  [$inst findITerm CLK] connect [nearest_with_room [gate_clock_nets [dict get $gate clock siblings]] $place]
   [$inst findITerm GATE] connect [resolve [dict get $gate GATE]]
   [$inst findITerm SCE] connect [nearest_with_room $scan_enable_nets $place]
   set gated [odb::dbNet_create $block eco_clock_gate_${gate_index}_net]

@@ -28,10 +28,96 @@ The analysis of the new synthesis, written before the ECO's first run of the pla
 
 The changed registers are listed in eco/changed_registers.txt from the RTL patch: the read data and response registers, whose multiplexer gains the word. Sign-off's equiv and rtl checks prove every other register unchanged. The whole-netlist difference (+191) is not the patch's size, because ABC maps the whole design again and the counts of most masters change. The ECO's own target on the cells that it adds is therefore set from the 355 patch cells: at most 710 (signoff/daisy_dmas_eco.toml, ECO SIZE).
 
-NETLIST
+Netlist change
+--------------
 
-TIMING
+The placement stage reads the patch description and the base's final database, removes the fill, and then:
 
-ATTEMPTS
+- creates the 20 new registers as scan flops under their synthesis names and the 334 cone cells under theirs behind an ``eco_`` prefix, and connects each cone input to the base net that drives it (a register's output by name, an input port after its buffer);
+- gives each changed register's input the new cone, on the net ahead of any buffer or delay cell that sits alone in front of its D pin, so the base's hold cells stay;
+- moves the buffer of ``s_axil_rdata[16]`` from its tie to the new register;
+- sweeps what is left without a load: 200 base cells, 170 gates of the old read multiplexer and 30 of its repair buffers (eco_removed.txt, the frozen table's except list, written by flow/eco_except.py);
+- copies the count's clock gate with its enable cone, its test enable on the nearest ``scan_en`` leaf and three cluster buffers of ``sg13g2_buf_4`` for its 17 registers, and hangs every other new register on the nearest cluster of its clock with fewer than 8 sinks;
+- gives each new register a reset from the nearest leaf of its reset tree, or the nearest base tie with room for a register without a reset;
+- restitches the chains: the count's 17 flops join chain 2, ``clamp_6`` and ``upper_ones_5`` chains 3 and 4, and ``s_axil_rdata[16]`` chain 7;
+- legalizes the new cells with every base cell locked, then repairs the fanout of the copied cones (20 nets, 46 buffers) and the hold of the new paths (8 delay cells) on placement estimates, and legalizes again.
 
-CORRELATION
+Release 1.1 loose ends
+----------------------
+
+The release 1.1 records left four moves untraced. Release 1.0 (commit 4cd99f8) was rebuilt from a clean clone, and its clock report, stage balance and sign-off timing group gave its recorded figures exactly (final DEF ``4ccfe716...``). Release 1.1's figures are those of its release run. Paths were read with OpenSTA on copies of both final databases. Nothing was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - cause
+   * - port skew, sign-off's figure
+     - 0.165 ns (clk)
+     - 0.366 ns (s_axil_aclk, limit 0.6 ns)
+     - the figure is the larger of the two clocks'. clk's own went from 0.165 to 0.187 ns. s_axil_aclk's went from 0.156 to 0.366 ns: its 17 ungated handshake registers sit 0.35 ns ahead of the 222 behind leaf gates, since the cluster tree does not balance them and the skew balance starts only from the clk port, where release 1.0's tree builder inserted 4 delay buffers (``[INFO CTS-0036]  inserted 4 delay buffers``)
+   * - clk register skew, slow
+     - 0.358 ns
+     - 0.406 ns
+     - 0.139 ns after the skew balance, 0.291 ns after the 1,158 ``sg13g2_buf_2`` delay cells are legalized and their chains spread, and routing adds 0.12 to 0.13 ns in both releases. The pair is ``u_fill.g_lane[0].beat[0]_reg`` (no delay cell, 3.339 ns) and ``u_accum.hold_root[12]_reg`` (22 delay cells, 3.745 ns)
+   * - stage balance
+     - 0.653 ns
+     - 0.973 ns
+     - the earliest stage, E4-E5 of lane 1, launches 0.22 ns later. The latest, E3-E4 of lane 5 (8.612 to 9.196 ns), runs through cells placed as in release 1.0, whose weak drivers (``_18688_``, ``_24467_``, ``_24469_``) drive 500 to 650 um nets that picked up 20 to 40 fF from new neighbours, a ``scan_en`` branch among them
+   * - tie cells from detailed placement on
+     - 6,336 to 6,328
+     - 1,776 to 1,774
+     - the two ties go at scan stitching, not detailed placement: the stitching stage hands each ``scan_out`` buffer's input to its chain's last flop and deletes a tie left without a load. Release 1.0 had one tie for each of the eight buffers, so 8 went. Release 1.1 had shared them into two, so 2 went. No fix is needed
+
+A fix of the s_axil_aclk port skew and of the clk register skew belongs to the tree stage of a later base release: balance from the s_axil_aclk port as well, and balance again after the delay cells are legalized. The stage balance could be recovered by resizing those drivers in an ECO, which this release does not do. The README and the before-and-after table of runs/power_recovery.rst named release 1.1's port skew as clk's against 0.5 ns; the README now says which clock sets it.
+
+Attempts
+--------
+
+Each attempt below decided something. The trials ran the stage scripts by hand in scratch folders on the base database of release 1.1, with eight router threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what was run
+     - what it showed
+     - what followed
+   * - 1
+     - edits, sweep, placement and routing in one session, under ``global_route -start_incremental``
+     - ``Signal 11 received`` in ``grt::GlobalRouter::updateDirtyRoutes`` at ``global_route -end_incremental``
+     - the edits go to a placement stage of their own, whose nets and cells may be removed, and routing runs in a second session
+   * - 2
+     - routing session without the base's global-routing layers and adjustments; reset and scan enable sinks on the nearest net of their tree with room
+     - 18 shorts after detailed routing, all on Metal5 against the supply straps above bank 1 (``net:VDD net:core_rst_n``, ``net:reset_buffer_14_net``, ``net:net11283``), which the stubborn-tile iterations did not mend
+     - new sinks only on tree leaves, so no trunk is drawn again; the base's layers and adjustments set before the incremental routing
+   * - 3
+     - as 2, and Metal5 over every SRAM given no capacity to the global router
+     - still 67 violations in the stubborn iterations. 92 new cells had been legalized into the channel between banks 0 and 1, inside the soft blockage over the bank row, which the legalizer ignores
+     - first places that fall in a bank row's blockage moved to its nearer edge plus 10 um
+   * - 4
+     - as 3, with the first places moved
+     - detailed routing clean in 13 iterations, then ``some nets are left unrouted``: 669 nets, every net of the placement stage (``[WARNING ODB-0232] Net eco_clock_gate_1_net is not routed``)
+     - the routing script builds each new net again while the router listens, under a temporary name, and gives it back its name after the global routing
+   * - 5
+     - as 4, with the cones of the first patch (646 cells, 666 patch cells)
+     - routed clean. Timing on sign-off's scaling: ``u_finalize.clamp_5_reg/D`` at -2.42 ns, and the base's ``in_range_5`` at +0.83 ns and ``increment_5`` at +0.93 ns, below the kept +0.946 ns. The first patch took the strobe from the fourth stage, so its cone held a second copy of finalize's 50-bit shifter, whose new loads slowed the base's own
+     - the RTL patch takes the strobe from fifth-stage registers and one new register of the bits above the quotient, from the difference itself (334 cone cells)
+   * - 6
+     - the timing round on the routed layout, extracted in the same session
+     - ``[ERROR DRT-1010] Unsupported non-orthogonal wire`` on 49 nets at the SRAM pin edges: extraction had dropped the router's patches
+     - each stage extracts after it writes its database, and the next reads that SPEF
+   * - 7
+     - repair and rerouting in one session with both corners loaded
+     - the router ran on about 1.4 threads, 8 minutes an iteration (``cpu time = 00:11:43, elapsed time = 00:08:09``)
+     - rerouting handed to the routing script in a session of its own
+   * - 8
+     - the reroute of 76 repaired nets in a session of its own
+     - still 8 minutes an iteration, from 5,477 violations to 2,266 after four iterations. The 50 buffers of ``repair_design`` (21 nets over the fanout limit) sat at x 800 to 1,000 um and y 412 to 500 um, the band above bank 1 where its pins leave
+     - first places 40 um clear of the bank rows
+   * - 9
+     - as 8, with the first places 40 um clear
+     - the first routing converged faster, but the reroute of 74 repaired nets rose from 995 to 3,816 violations within iteration 0, again at about 8 minutes an iteration. The buffers and the 3 hold cells went to the same band, beside the base's register logic that their nets join
+     - the fanout of the copied cones and the hold of the new paths repaired on placement estimates in the placement stage, so that one routing draws everything

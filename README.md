@@ -8,48 +8,37 @@ The picture is the routed layout of the record run of commit 4533097 (written by
 
 ## Status
 
-**Release 1.1 is commit 41929e9**, and the design is **signed off**. `make signoff RELEASE=1` from a clean checkout of that commit rebuilt the layout from synthesis to GDS, and `signoff run signoff/daisy_dmas.toml --release` gave SIGNOFF PASS with every figure equal to the record and every project check passing, the hand-off set included, in 47 minutes (runs/release_1_1.rst). Release 1.1 recovers clock power and cell area on release 1.0's outline, pins, RTL and sign-off margins. Its layout is that of the record run, `make signoff RECORD=1` from a clean checkout of commit 4533097, which gave SIGNOFF PASS with every project check passing and wrote runs/signoff.csv. A second clean build of 4533097 wrote the same final DEF (sha256 `dbcd6e1c...`) and the same 16 hand-off files, byte for byte (runs/power_recovery.rst, Third whole run). The release run wrote that DEF and those files a third time. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst); it was last built in its own release run. The RTL is frozen at commit ffebc6f (runs/rtl_freeze.rst). The pending list is empty.
+**Release 1.2** adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits and a frozen table. Release 1.2 is **not released yet**: no `make signoff` has run from a clean checkout of a release 1.2 commit. The first complete ECO layout, built by `make eco` in a working build folder from the scripts of commit 9a74905 on the base that release 1.1's release run built, gave SIGNOFF PASS with `signoff run signoff/daisy_dmas_eco.toml --record` (30 checks passed, runs/signoff.csv) and passed every project check, but its clk register skew is 0.812 ns at the slow corner against the 0.5 ns goal, because the copied clock gate hung on a register cluster. The placement stage now takes its clock from the level of the base's own leaf gates, and that layout is being built.
 
-Release 1.1 targets, from the record run of 4533097 (power from the project's own table at the typical corner in the busy window of the workload run, an estimate; area from the final layout):
+**Release 1.1 is commit 41929e9**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS with every figure equal to the record and every project check passing (runs/release_1_1.rst). Its layout is the base of release 1.2. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst). The pending list is empty.
 
-| figure | release 1.0 | release 1.1 | target |
+ECO figures of that first layout (sign-off of the ECO configuration; own checks on the ECO layout), with release 1.1's beside those that moved:
+
+| figure | limit or target | release 1.2 ECO, first layout | release 1.1 |
 |---|---|---|---|
-| clock network, busy | 12.170 mW | 8.588 mW | at most 9.5 mW |
-| standard cells, busy | 31.039 mW | 27.333 mW | at most 28.0 mW |
-| standard-cell area | 614,650 um2 | 562,426 um2 | at most 570,000 um2 |
-| core reset recovery, func, slow | +3.685 ns | +5.536 ns | at least +2.0 ns |
-| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | +0.188 / +0.287 ns | +0.283 / +0.405 ns | at least +0.188 / +0.287 ns |
+| setup, func, slow corner | at least +0.946 ns kept | +1.122 ns | +1.131 ns |
+| hold, fast corner | at least +0.05 ns | +0.063 ns | +0.063 ns |
+| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.292 / +0.410 ns | +0.283 / +0.405 ns |
+| clk register skew, slow corner | at most 0.5 ns | **0.812 ns, missed** | 0.406 ns |
+| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.094 ns | +0.089 ns |
+| port skew (sign-off's figure, the larger of the two clocks') | 0.5 ns clk, 0.6 ns s_axil_aclk | 0.371 ns | 0.366 ns |
+| stage balance | at most 1.5 ns | 0.973 ns | 0.973 ns |
+| lane latency | 9 in every lane | 9 in every lane | 9 |
+| idle power ratio, typical | at most 15% | 6.24% (estimate) | 6.22% |
+| static IR drop | 2% per rail | 0.040% | 0.040% |
+| tile time | at most 88,500 cycles | 88,064 | 88,064 |
+| scan shift simulation | every chain at its length | 8 chains, 788 shifts | 8 chains |
+| cells added, removed, resized, moved | added at most 710, none moved | 414, 200, 0, 0 | |
+| standard-cell area | | 565,558 um2 | 562,426 um2 |
+| mutants, all / control | 85% / 70% | 90.0% / 90.0% | 90.0% / 85.0% |
+| coverage, lines / branches | 90% | 100% / 99.45% | 99.77% / 99.16% |
+| DRC, LVS, antennas, equiv, rtl, frozen | clean | clean | clean |
 
-The release 1.0 records named the core reset as the worst setup path at +0.946 ns. That path is the clock-gating check of a leaf gate's enable; the reset's recovery slack was +3.685 ns (runs/power_recovery.rst, Timing correlation).
+Release 1.1's port skew row in its records named clk and the 0.5 ns limit. The figure is sign-off's largest over both clocks, and from release 1.1 on it is s_axil_aclk's, whose limit is 0.6 ns; clk's own port skew was 0.187 ns (runs/eco_saturation.rst, Release 1.1 loose ends).
 
-Every other target, from the same run unless a row names another; where release 1.0's figure differs it stands in brackets:
+Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with ten runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the constraints of both modes, the fixed outline, power grid, placement with the clone record, scan stitching, the clock tree, routing, repair, fill and GDS, a layout and hand-off set that repeat byte for byte from one commit's clean builds, and the whole sign-off of release 1.1 from a clean checkout with its record. For release 1.2: the RTL, model and testbench patches with two new bench runs, the patched bench, coverage and mutants in CI, and the ECO stages with their records.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, func, slow corner | no negative slack at 10 ns | +1.131 ns (+0.946) | runs/signoff.csv |
-| setup, shift, slow corner | no negative slack at 40 ns | +6.151 ns (+4.280) | sign-off |
-| hold, every mode and corner | no negative slack | +0.109 ns slow (+0.166), +0.102 ns typical (+0.100), +0.063 ns fast (+0.053) | runs/signoff.csv |
-| port skew, clk | 0.5 ns | 0.366 ns (0.165) | runs/power_recovery.rst |
-| clk register skew, slow corner | 0.5 ns (closure goal) | 0.406 ns (0.358), insertion 3.339 to 3.745 ns | `make clock-report`, runs/power_recovery.rst |
-| s_axil_aclk insertion against clk's | within 0.3 ns | +0.089 ns slow (+0.111), +0.025 ns fast (+0.034) | `make clock-report`, runs/power_recovery.rst |
-| every bank's B_CLK ahead of its read registers | lead above 0 | 0.136 ns at least, fast corner | `make clock-report` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off |
-| antenna | no violation | no violation | sign-off |
-| tile time, 4,096 signals, six lanes | at most 88,500 cycles | 88,064 cycles | bench `test=workload` |
-| frame at the tile limit | 512 tiles, last TUSER 65,535 with TLAST | bit-exact on the RTL | `make frame-bench` |
-| lane latency | 9 cycles, equal in every lane | 9 in every lane, by the RTL assertion on every bench run and by `make lane-latency` on the final database | own checks |
-| stage balance after the bank read | spread at most 1.5 ns | 0.973 ns (0.653) on the final layout, propagated clocks and extracted wires | own checks |
-| idle power ratio | at most 15% | 6.22% typical (6.03%), 6.13% slow, 6.26% fast, estimates from the bench's zero-delay activity | own checks |
-| static IR drop | 2% per rail | 0.040% (0.475 mV; 0.039%) | sign-off |
-| DRC, LVS | clean | clean | sign-off |
-| outline | fixed at release 1.0's | die 2,301.60 x 1,855.98 um, core 2,253.60 x 1,803.06 um, utilization 53.97% on the placed database and 55.14% on the final layout | floorplan check, sign-off |
-| cells | about 30,000 planned, 60,000 ceiling | 18,746 after synthesis, 26,951 placed (31,537) | sign-off |
-| coverage | 90% lines and branches | 99.77% lines, 99.16% branches | sign-off |
-| mutants | 85% of 30, 70% of 20 control | 90.0%, 85.0% | sign-off |
-
-Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with ten runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the pixel latency with the first frame after a reset (Daisy-DMAS interface, Pixel stream), the constraints of both modes, the fixed outline and its check, power grid, placement with the clone record (runs/clone_record.txt), shared tie cells, planned reset trees, scan stitching (seven chains on clk, one on s_axil_aclk) and its shift simulation, the clock tree of fanout-8 clusters with its balancing (runs/clock_tree.rst, runs/power_recovery.rst), routing, the routed repair and the fast-corner hold stage, fill and GDS, a layout and hand-off set that repeat byte for byte from one commit's clean builds, the hand-off set built and read back by `make signoff`, the whole sign-off from a clean checkout with its record (runs/signoff.csv), and CI.
-
-Open: the flow reads one nominal extraction at every corner, while sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, so the flow's final timing reads about 0.2 ns more setup slack and 0.02 ns more hold slack than sign-off (runs/power_recovery.rst, Timing correlation); the flow's repair margins cover the difference. No clock enable was added to the RTL; the sequencer's registers, clocked on 83.5% of the edges and loading a new value on 12.4%, are where one would pay next. The Liberty views carry no on-chip variation (doc/integration.rst). The `.odb` databases of two builds differ from global routing on, though no hand-off file holds or names them.
+Open: release 1.2's release run from a clean checkout, and its two clean builds compared byte for byte; the clk register skew of the first ECO layout; the correlation table of the ECO's own timing against sign-off's; the flow's base stages still read one nominal extraction at every corner (the ECO's timing round reads sign-off's scaling); no RTL clock enable in the sequencer; the Liberty views carry no on-chip variation; the `.odb` databases of two builds differ from global routing on. The copied cone of the read multiplexer replaces the base's (200 base cells removed, listed in the frozen table), as the cone copy of a functional ECO does.
 
 ## Using the repository
 
@@ -59,9 +48,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took under four minutes from an empty build folder in a clean clone with an empty HOME (commit 41929e9).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the patched copy of the sources (`make eco-src`) with `signoff run signoff/daisy_dmas_eco.toml --only design,bench,coverage,mutants` on it, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took 9.5 minutes from an empty build folder in a clean clone with an empty HOME, on five cores (commit 17239e8).
 
-`make signoff` rebuilds the layout from synthesis to GDS, runs `signoff run signoff/daisy_dmas.toml` on it, then the project's own checks (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report on the final layout, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. From a clean checkout the release run of release 1.1 took 47 minutes with eight threads for detailed routing and four for the other stages (runs/release_1_1.rst). `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database under `build/flow/` and reruns only when the content of its inputs changes.
+`make eco` builds the release 1.2 layout in `build/eco/` from the base's final database: the patched copy and its synthesis (`make eco-src`, `make eco-synth`), the patch analysis (`flow/eco_netlist.py`), the netlist change, sweep, scan restitching, placement and electrical repair with every base cell locked (`flow/eco_place.tcl`), the incremental routing (`flow/eco_route.tcl`), a timing round on sign-off's capacitance scaling (`flow/eco_timing.tcl`) with a reroute where it repaired anything, and the base's fill and GDS scripts. `make signoff` builds the base and the ECO, runs `signoff run` on both configurations, then the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes both runs' figures to runs/signoff.csv, and `RELEASE=1` holds both to the sign-off command's release bars. `make eco-correlation` times the ECO sign-off run's worst paths again with the flow (runs/eco_saturation.rst, Timing correlation). Every stage writes a database and reruns only when the content of its inputs changes.
 
 Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report` (and its bad inputs, `make clock-report-cases`), `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`).
 
@@ -77,8 +66,9 @@ Other targets: `make timing` (the flow to detailed placement and its timing repo
 | model/ | the Python reference model |
 | rtl/ | the SystemVerilog RTL, one module per file |
 | tb/ | the self-checking top-level testbench |
+| eco/ | the release 1.2 patches of the RTL, model and testbench, the registers whose inputs the patch changes, and the ECO's design file for sign-off |
 | constraints/ | the SDC of each mode (func, shift) |
-| flow/ | the Yosys and OpenROAD scripts, one a stage, the hand-off views and the flow's checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| flow/ | the Yosys and OpenROAD scripts, one a stage, the ECO's stages, the hand-off views and the flow's checks |
+| signoff/ | the sign-off configurations of release 1.1 and of the ECO, the locked limits and the pending list |
 | runs/ | the table of runs (runs.csv), the records of the runs that decided something, and the sign-off record (signoff.csv) |
 | tests/ | the model's tests and the cases of the project's own checks |
