@@ -39,7 +39,12 @@ if not wanted:
 Path(arguments.work).mkdir(parents=True, exist_ok=True)
 rows = []
 for (mode, corner), paths in sorted(wanted.items()):
-    pins = " ".join(f"{kind} {{{pin.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}}}" for kind, pin, _ in paths)
+    # Brackets in an instance name are escaped, those of a bus pin are not.
+    def escaped(pin):
+        instance, _, terminal = pin.rpartition("/")
+        return instance.replace("[", "\\[").replace("]", "\\]") + "/" + terminal
+
+    pins = " ".join(f"{kind} {{{escaped(pin)}}}" for kind, pin, _ in paths)
     environment = dict(os.environ, INPUT=arguments.odb, SPEF=arguments.spef, CORNER=corner, WORK=arguments.work,
                        SDC=f"constraints/daisy_dmas.{mode}.sdc", PINS=pins)
     log = Path(arguments.work) / f"{mode}_{corner}.log"
@@ -55,8 +60,10 @@ for (mode, corner), paths in sorted(wanted.items()):
         fields = line.split()
         if len(fields) == 4 and fields[0] == "named":
             named[(fields[1], fields[2].replace("\\", ""))] = float(fields[3])
-        if len(fields) == 4 and fields[0] == "worst" and fields[1] not in worst:
-            worst[fields[1]] = (fields[2].replace("\\", ""), float(fields[3]))
+        # Recovery and removal at reset pins are left out of the worst paths
+        if len(fields) == 4 and fields[0] == "worst" and not fields[2].endswith("/RESET_B"):
+            if fields[1] not in worst or float(fields[3]) < worst[fields[1]][1]:
+                worst[fields[1]] = (fields[2].replace("\\", ""), float(fields[3]))
     for kind, pin, signoff_slack in paths:
         if (kind, pin) not in named:
             sys.exit(f"the flow gave no {kind} slack for {pin} in {mode} {corner}")

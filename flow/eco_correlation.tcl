@@ -31,7 +31,7 @@ read_spef $scaled
 # WORST PATHS
 # The worst endpoints of each kind, and the endpoints that sign-off named.
 foreach {kind delay} {setup max hold min} {
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_full_name [get_property $path endpoint]]
     puts [format "worst %s %s %.4f" $kind $pin [get_property $path slack]]
   }

@@ -121,3 +121,25 @@ Each attempt below decided something. The trials ran the stage scripts by hand i
      - as 8, with the first places 40 um clear
      - the first routing converged faster, but the reroute of 74 repaired nets rose from 995 to 3,816 violations within iteration 0, again at about 8 minutes an iteration. The buffers and the 3 hold cells went to the same band, beside the base's register logic that their nets join
      - the fanout of the copied cones and the hold of the new paths repaired on placement estimates in the placement stage, so that one routing draws everything
+
+Timing correlation
+------------------
+
+The ECO's timing round reads the routing stage's extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads its own. ``make eco-correlation`` times the worst setup and hold path of each mode that the ECO's sign-off run names, again with the flow on the final layout and its scaled extraction, one mode and corner a session (flow/eco_correlation.py). 
+
+On the first complete ECO layout every path agrees within 50 ps:
+
+.. code-block:: text
+
+   check  mode  corner  sign-off      flow    diff  endpoint named by sign-off; flow's own worst
+   setup  func  fast      3.4001    3.3648 -0.0353  _26553_/GATE; _26553_/GATE 3.3648
+   hold   func  fast      0.0630    0.0630 +0.0000  u_accum.u_ram.u_macro/A_DIN[10]; u_accum.u_ram.u_macro/A_DIN[10] 0.0630
+   setup  func  slow      1.1220    1.1633 +0.0413  _26553_/GATE; _26553_/GATE 1.1633
+   hold   func  slow      0.1058    0.1058 +0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1058
+   setup  shift fast      9.1265    9.1265 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 28.4893
+   hold   shift fast      0.0630    0.0630 +0.0000  u_accum.u_ram.u_macro/A_DIN[10]; u_accum.u_ram.u_macro/A_DIN[10] 0.0630
+   setup  shift slow      7.6006    7.6006 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 24.9784
+   hold   shift slow      0.1058    0.1058 -0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1058
+   largest difference 41.3 ps over 8 paths
+
+The largest difference, 41 ps on the gating check of ``_26553_`` at the slow corner, is a base path, and the flow reads more slack there than sign-off. Sign-off's extraction script sets each via layer's cut resistance before it extracts, and the flow extracts with the technology's own values; that is a likely cause, not traced. The hold paths agree to the picosecond. The flow's own worst paths of the shift mode are register paths, while sign-off names the reset's maximum-delay path to an antenna diode.

@@ -17,3 +17,7 @@ third recovery layout and first whole run: make signoff RECORD=1 from a clean ch
 second whole run: make signoff RECORD=1 and make signoff from two clean checkouts,31f85c3,GDS and full sign-off (SIGNOFF FAIL: slack and electrical; both builds stopped in sign-off),-0.155,-0.290,+0.033,0,,,power_recovery.rst
 third whole run: make signoff RECORD=1 and make signoff from two clean checkouts (same final DEF and hand-off set),4533097,GDS and full sign-off (SIGNOFF PASS; the second build failed only its record check against release 1.0),+1.131,0,+0.063,0,0,562426,power_recovery.rst signoff.csv
 release 1.1: make signoff RELEASE=1 from a clean checkout,41929e9,GDS and full sign-off with --release (SIGNOFF PASS with record),+1.131,0,+0.063,0,0,562426,release_1_1.rst
+ECO trials 1 to 4: edits and routing on the release 1.1 database,ab18107,ECO routing (crash in incremental routing; 18 and 67 Metal5 shorts over bank 1; 669 new nets unrouted),,,,,67,,eco_saturation.rst
+ECO trial 5: first patch with the strobe from the fourth stage,ab18107,ECO routing and timing round (clamp_5 at -2.42 ns),-2.417,,-0.383,,0,,eco_saturation.rst
+ECO trials 6 to 9: timing round and reroute,17239e8,ECO reroute (DRT-1010 after extraction in the session; reroute at 8 minutes an iteration),+1.131,0,-0.383,,,,eco_saturation.rst
+first complete ECO layout: make eco and signoff run --record on the ECO configuration,9a74905,GDS and full sign-off of the ECO (SIGNOFF PASS; clk register skew 0.812 ns against the 0.5 ns goal),+1.122,0,+0.063,,0,565558,eco_saturation.rst signoff.csv

@@ -33,12 +33,13 @@ ECO figures of that first layout (sign-off of the ECO configuration; own checks 
 | mutants, all / control | 85% / 70% | 90.0% / 90.0% | 90.0% / 85.0% |
 | coverage, lines / branches | 90% | 100% / 99.45% | 99.77% / 99.16% |
 | DRC, LVS, antennas, equiv, rtl, frozen | clean | clean | clean |
+| timing correlation, flow against sign-off, 8 worst paths | within 50 ps | 41.3 ps at most | |
 
 Release 1.1's port skew row in its records named clk and the 0.5 ns limit. The figure is sign-off's largest over both clocks, and from release 1.1 on it is s_axil_aclk's, whose limit is 0.6 ns; clk's own port skew was 0.187 ns (runs/eco_saturation.rst, Release 1.1 loose ends).
 
 Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with ten runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the constraints of both modes, the fixed outline, power grid, placement with the clone record, scan stitching, the clock tree, routing, repair, fill and GDS, a layout and hand-off set that repeat byte for byte from one commit's clean builds, and the whole sign-off of release 1.1 from a clean checkout with its record. For release 1.2: the RTL, model and testbench patches with two new bench runs, the patched bench, coverage and mutants in CI, and the ECO stages with their records.
 
-Open: release 1.2's release run from a clean checkout, and its two clean builds compared byte for byte; the clk register skew of the first ECO layout; the correlation table of the ECO's own timing against sign-off's; the flow's base stages still read one nominal extraction at every corner (the ECO's timing round reads sign-off's scaling); no RTL clock enable in the sequencer; the Liberty views carry no on-chip variation; the `.odb` databases of two builds differ from global routing on. The copied cone of the read multiplexer replaces the base's (200 base cells removed, listed in the frozen table), as the cone copy of a functional ECO does.
+Open: release 1.2's release run from a clean checkout, and its two clean builds compared byte for byte; the clk register skew of the first ECO layout; the flow's base stages still read one nominal extraction at every corner (the ECO's timing round reads sign-off's scaling); no RTL clock enable in the sequencer; the Liberty views carry no on-chip variation; the `.odb` databases of two builds differ from global routing on. The copied cone of the read multiplexer replaces the base's (200 base cells removed, listed in the frozen table), as the cone copy of a functional ECO does.
 
 ## Using the repository
 
