@@ -121,6 +121,14 @@ Each attempt below decided something. The trials ran the stage scripts by hand i
      - as 8, with the first places 40 um clear
      - the first routing converged faster, but the reroute of 74 repaired nets rose from 995 to 3,816 violations within iteration 0, again at about 8 minutes an iteration. The buffers and the 3 hold cells went to the same band, beside the base's register logic that their nets join
      - the fanout of the copied cones and the hold of the new paths repaired on placement estimates in the placement stage, so that one routing draws everything
+   * - 10
+     - the first complete layout: make eco from the scripts of 9a74905, then ``signoff run signoff/daisy_dmas_eco.toml --record`` and every own check on it
+     - SIGNOFF PASS (30 passed, cells_added 414 of at most 710, cells_removed 200, cells_resized 0, cells_moved 0, nets_rerouted 1,060, setup +1.122 ns, hold +0.063 ns), every own check passed, but the clock report gave ``clk 4966 3.341 3.524 4.153 0.812`` at the slow corner: the count's registers sit 0.41 ns after the latest base register, behind the copied gate hung on a register cluster and its own cluster buffers
+     - a copied gate takes its clock from the net of a base leaf gate of the same root (flow/eco_place.tcl, gate_clock_nets)
+   * - 11
+     - make eco with that change (commit e1823d4)
+     - routed clean in 3,421 s. The timing round read setup +1.131 ns and hold -0.003 ns at 10 endpoints, since the count's registers now launch 0.4 ns earlier into their loads, and added delay cells. The reroute of the 23 changed nets was still in its stubborn-tile iterations with 23 violations when this record was written
+     - open: its figures, the clock report and the sign-off run of that layout
 
 Timing correlation
 ------------------

@@ -8,7 +8,7 @@ The picture is the routed layout of the record run of commit 4533097 (written by
 
 ## Status
 
-**Release 1.2** adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits and a frozen table. Release 1.2 is **not released yet**: no `make signoff` has run from a clean checkout of a release 1.2 commit. The first complete ECO layout, built by `make eco` in a working build folder from the scripts of commit 9a74905 on the base that release 1.1's release run built, gave SIGNOFF PASS with `signoff run signoff/daisy_dmas_eco.toml --record` (30 checks passed, runs/signoff.csv) and passed every project check, but its clk register skew is 0.812 ns at the slow corner against the 0.5 ns goal, because the copied clock gate hung on a register cluster. The placement stage now takes its clock from the level of the base's own leaf gates, and that layout is being built.
+**Release 1.2** adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits and a frozen table. Release 1.2 is **not released yet**: no `make signoff` has run from a clean checkout of a release 1.2 commit. The first complete ECO layout, built by `make eco` in a working build folder from the scripts of commit 9a74905 on the base that release 1.1's release run built, gave SIGNOFF PASS with `signoff run signoff/daisy_dmas_eco.toml --record` (30 checks passed, runs/signoff.csv) and passed every project check, but its clk register skew is 0.812 ns at the slow corner against the 0.5 ns goal, because the copied clock gate hung on a register cluster. The placement stage now takes its clock from the level of the base's own leaf gates (commit e1823d4). A build of that layout routed clean in 57 minutes; its timing round read setup +1.131 ns and hold -0.003 ns, because the earlier gate clock takes hold margin from the count's outgoing paths, and repaired 10 endpoints with delay cells, whose reroute had not finished when this was written. Its figures are not recorded.
 
 **Release 1.1 is commit 41929e9**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS with every figure equal to the record and every project check passing (runs/release_1_1.rst). Its layout is the base of release 1.2. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst). The pending list is empty.
 
