@@ -92,12 +92,13 @@ eco_route: $(ECO)/2_route.odb
 # cells held, then the routing script again on the nets that the repair
 # changed.
 $(ECO_STAMPS)/timing: flow/eco_timing.tcl flow/routed_eco.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) \
-  $(ECO)/patch.json $(ECO)/2_route.odb FORCE
+  $(ECO)/patch.json $(ECO)/2_route.odb $(ECO_REPORTS)/changed_nets.txt FORCE
 	$(call stamp)
 
 $(ECO)/3_repair.odb: $(ECO_STAMPS)/timing
 	$(call run,eco_timing,INPUT=$(ECO)/2_route.odb SPEF=$(ECO)/2_route.spef SDC=$(FUNC_SDC) PATCH=$(ECO)/patch.json \
-	  REPORTS=$(ECO_REPORTS) CHANGED=$(ECO_REPORTS)/repaired_nets.txt OUTPUT=$@ $(PINNED) flow/eco_timing.tcl,$(ECO))
+	  REPORTS=$(ECO_REPORTS) ECO_CHANGED=$(ECO_REPORTS)/changed_nets.txt CHANGED=$(ECO_REPORTS)/repaired_nets.txt \
+	  OUTPUT=$@ $(PINNED) flow/eco_timing.tcl,$(ECO))
 	@grep -E "^(worst slack|endpoints under|base cells resized|nets to reroute)" $(ECO)/logs/eco_timing.log
 
 $(ECO_STAMPS)/reroute: flow/eco_route.tcl flow/kit.tcl $(ECO)/3_repair.odb FORCE

@@ -672,6 +672,18 @@ repair_design
 # placement estimates, to 0.1 ns against the flow's 0.06 ns after routing.
 # Repaired only after routing, the delay cells of the first trials landed in
 # the band above bank 1 and their routing took 8 minutes an iteration.
+#
+# Placement estimates put clk's tree later than its routed wires do: at the
+# fast corner u_sequencer.saturated[5]_reg/CLK was 1.488 ns estimated and
+# 1.320 ns routed on the second ECO layout, while s_axil_aclk's registers
+# moved little. Hold from clk to s_axil_aclk therefore read 0.08 to 0.11 ns
+# better on estimates than after routing (s_axil_rdata[5]_reg/D 0.106 against
+# -0.003 ns, [0] 0.224 against 0.142, [16] 0.314 against 0.218), and the
+# repair after routing had to add 10 delay cells, whose reroute did not end.
+# For this repair only, those paths carry 0.15 ns more uncertainty than the
+# flow's tolerance between the clocks. Sign-off and the later rounds time
+# the SDC and the tolerance as they are.
+set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks s_axil_aclk] [expr {0.188 + 0.15}]
 unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal

@@ -18,6 +18,19 @@ set reports $::env(REPORTS)
 set stream [open $::env(CHANGED)]
 set changed [split [string trim [read $stream]] \n]
 close $stream
+if {[llength $changed] == 0} {
+  # A repair round that changed no net hands the routed database on as it
+  # is; only the extraction below runs.
+  puts "nets rerouted: 0"
+  write_db $::env(OUTPUT)
+  read_liberty $cell_lib
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $::env(SPEF)
+  exit
+}
 # The global router's layers and adjustments of the base's routing stage
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65

@@ -79,6 +79,24 @@ source [file dirname [info script]]/routed_eco.tcl
 set before [net_pins $block]
 set masters [cell_masters $block]
 
+# Nets that the ECO left as they were in the base are held, as in the
+# placement stage: they are signed off with the base. On the second ECO
+# layout repair_design buffered the base net net10860, whose nine antenna
+# diodes count as loads (13 against the fanout limit of 8), and so touched
+# base wiring that sign-off had passed.
+set stream [open $::env(ECO_CHANGED)]
+set eco_nets [dict create]
+foreach name [split [string trim [read $stream]] \n] {
+  dict set eco_nets $name 1
+}
+close $stream
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $eco_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+
 repair_design
 set short [llength [find_timing_paths -path_delay max -slack_max 1.0 -group_path_count 1000 -endpoint_path_count 1]]
 puts "endpoints under 1.0 ns of setup: $short"
@@ -104,6 +122,9 @@ dict for {name master} $base_masters {
   }
 }
 puts "base cells resized by the repair and restored: $restored"
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # ROUTING HANDED ON
 # The repaired nets are routed in a session of their own by the routing
