@@ -14,8 +14,12 @@ foreach lib $corner_macro_libs {
   read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
+# The extraction is read ahead of the SDC, since the SDC's port delays refer
+# to the register nearest the clock's mean arrival, which the SDC finds when
+# it is read. Read after it, the flow took another reference register than
+# sign-off and read 0.0956 ns of hold at u_fir.hold_valid_reg/D, a path from
+# m_axis_pixel_tready, where sign-off read 0.0624 ns.
 set stream [open $::env(SPEF)]
 set text [read $stream]
 close $stream
@@ -27,6 +31,7 @@ set stream [open $scaled w]
 puts -nonewline $stream $text
 close $stream
 read_spef $scaled
+read_sdc $::env(SDC)
 
 # WORST PATHS
 # The worst endpoints of each kind, and the endpoints that sign-off named.

@@ -19,11 +19,6 @@ foreach lib $macro_libs {
   read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m55C} $lib]
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source [file dirname [info script]]/clock_tolerance.tcl
-source $platform/setRC.tcl
-set_dont_use [get_lib_cells $dont_use]
-unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 
 # PARASITICS AS SIGN-OFF READS THEM
 # Sign-off scales every capacitance of its extraction by 1.12 at the slow
@@ -43,6 +38,16 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   close $stream
   read_spef -corner $corner $scaled
 }
+
+# The SDC comes after the extraction, since its port delays refer to the
+# register nearest each clock's mean arrival, which it finds when it is read.
+# Read ahead of the extraction, the correlation run took another reference
+# register than sign-off (flow/eco_correlation.tcl).
+read_sdc $::env(SDC)
+source [file dirname [info script]]/clock_tolerance.tcl
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells $dont_use]
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

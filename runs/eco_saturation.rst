@@ -40,7 +40,7 @@ The placement stage reads the patch description and the base's final database, r
 - copies the count's clock gate with its enable cone, its test enable on the nearest ``scan_en`` leaf and three cluster buffers of ``sg13g2_buf_4`` for its 17 registers, and hangs every other new register on the nearest cluster of its clock with fewer than 8 sinks;
 - gives each new register a reset from the nearest leaf of its reset tree, or the nearest base tie with room for a register without a reset;
 - restitches the chains: the count's 17 flops join chain 2, ``clamp_6`` and ``upper_ones_5`` chains 3 and 4, and ``s_axil_rdata[16]`` chain 7;
-- legalizes the new cells with every base cell locked, then repairs the fanout of the copied cones (20 nets, 46 buffers) and the hold of the new paths (8 delay cells) on placement estimates, and legalizes again.
+- legalizes the new cells with every base cell locked, then repairs the fanout of the copied cones (20 nets, 46 buffers) and the hold of the new paths (30 delay cells) on placement estimates, with 0.15 ns more uncertainty on the paths from clk to s_axil_aclk than the flow's tolerance, since the estimates read those 0.08 to 0.11 ns better than the routed layout (attempt 11), and legalizes again.
 
 Release 1.1 loose ends
 ----------------------
@@ -127,27 +127,33 @@ Each attempt below decided something. The trials ran the stage scripts by hand i
      - a copied gate takes its clock from the net of a base leaf gate of the same root (flow/eco_place.tcl, gate_clock_nets)
    * - 11
      - make eco with that change (commit e1823d4)
-     - routed clean in 3,421 s. The timing round read setup +1.131 ns and hold -0.003 ns at 10 endpoints, since the count's registers now launch 0.4 ns earlier into their loads, and added delay cells. The reroute of the 23 changed nets was still in its stubborn-tile iterations with 23 violations when this record was written
-     - open: its figures, the clock report and the sign-off run of that layout
+     - routed clean in 3,421 s, clk register skew 0.439 ns at the slow corner (``clk 4966 3.306 3.521 3.745 0.439``). The timing round read setup +1.131 ns and hold -0.003 ns (``s_axil_rdata[5]_reg/D`` from ``u_sequencer.saturated[5]_reg/Q``, -0.001 ns at ``[10]``), since the count's registers now launch 0.17 ns earlier into the read multiplexer, and added 10 delay cells; its ``repair_design`` also buffered the base net ``net10860`` (``fanout10861/X``, fanout 13 against 8, nine of them antenna diodes), which sign-off had passed in the base. The reroute of those 23 nets stood at 19 violations after 15 minutes of stubborn-tile iterations and was stopped
+     - on that layout the placement stage's estimates were compared with the routed extraction: clk's tree is estimated 0.17 ns late at the fast corner (``saturated[5]_reg/CLK`` 1.488 against 1.320 ns), so clk-to-s_axil_aclk hold read 0.08 to 0.11 ns better on estimates (``s_axil_rdata[5]_reg/D`` 0.106 against -0.003 ns, ``[0]`` 0.224 against 0.142, ``[16]`` 0.314 against 0.218). The placement stage's hold repair now gives those paths 0.15 ns more uncertainty, and the timing round holds the nets that the ECO left as in the base
+   * - 12
+     - make eco from the scripts of 0b5e41c, in the working build and in two clean clones
+     - the placement stage's hold repair added 30 delay cells (``Found 248 endpoints with hold violations``, ``-0.110 | -0.531 | s_axil_rdata[16]_reg/D`` at its start). Every one of them and the read registers lie at x 775 to 967 um, y 427 to 600 um, above bank 1, and the first detailed routing took 35 iterations to reach no violation (3,262 after the 0th, 21 after the 27th, mostly Metal2 shorts and spacing there), 6,479 s with one thread busy for most of it. The timing round found nothing to repair (``worst slack max 1.130``, ``worst slack min 0.063``, ``endpoints under 0.06 ns of hold: 0``, ``nets to reroute after repair: 0``), so the reroute passed the database on. Clock report on the routed layout: ``clk 4966 3.297 3.521 3.746 0.448`` at the slow corner; between the clocks at the fast corner 0.290 and 0.415 ns of hold
+     - the layout of release 1.2 (below)
 
 Timing correlation
 ------------------
 
-The ECO's timing round reads the routing stage's extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads its own. ``make eco-correlation`` times the worst setup and hold path of each mode that the ECO's sign-off run names, again with the flow on the final layout and its scaled extraction, one mode and corner a session (flow/eco_correlation.py). 
+The ECO's timing round reads the routing stage's extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads its own. ``make eco-correlation`` times the worst setup and hold path of each mode that the ECO's sign-off run names, again with the flow on the final layout and its scaled extraction, one mode and corner a session (flow/eco_correlation.py).
 
-On the first complete ECO layout every path agrees within 50 ps:
+On the release 1.2 layout (attempt 12), with the sign-off run of that layout in the working build, every path agrees to the picosecond:
 
 .. code-block:: text
 
    check  mode  corner  sign-off      flow    diff  endpoint named by sign-off; flow's own worst
-   setup  func  fast      3.4001    3.3648 -0.0353  _26553_/GATE; _26553_/GATE 3.3648
-   hold   func  fast      0.0630    0.0630 +0.0000  u_accum.u_ram.u_macro/A_DIN[10]; u_accum.u_ram.u_macro/A_DIN[10] 0.0630
-   setup  func  slow      1.1220    1.1633 +0.0413  _26553_/GATE; _26553_/GATE 1.1633
-   hold   func  slow      0.1058    0.1058 +0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1058
-   setup  shift fast      9.1265    9.1265 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 28.4893
-   hold   shift fast      0.0630    0.0630 +0.0000  u_accum.u_ram.u_macro/A_DIN[10]; u_accum.u_ram.u_macro/A_DIN[10] 0.0630
-   setup  shift slow      7.6006    7.6006 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 24.9784
-   hold   shift slow      0.1058    0.1058 -0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1058
-   largest difference 41.3 ps over 8 paths
+   setup  func  fast      3.4013    3.4013 +0.0000  _26553_/GATE; _26553_/GATE 3.4013
+   hold   func  fast      0.0624    0.0624 +0.0000  u_fir.hold_valid_reg/D; u_fir.hold_valid_reg/D 0.0624
+   setup  func  slow      1.1256    1.1256 +0.0000  _26553_/GATE; _26553_/GATE 1.1256
+   hold   func  slow      0.1086    0.1086 -0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1086
+   setup  shift fast      9.1241    9.1241 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 28.4423
+   hold   shift fast      0.0624    0.0624 +0.0000  u_fir.hold_valid_reg/D; u_fir.hold_valid_reg/D 0.0624
+   setup  shift slow      7.5929    7.5929 +0.0000  ANTENNA_78/A; s_axil_rdata[0]_reg/D 24.8675
+   hold   shift slow      0.1087    0.1087 -0.0000  u_fill.g_lane[4].beat[105]_reg/SCD; u_fill.g_lane[4].beat[105]_reg/SCD 0.1087
+   largest difference 0.0 ps over 8 paths
 
-The largest difference, 41 ps on the gating check of ``_26553_`` at the slow corner, is a base path, and the flow reads more slack there than sign-off. Sign-off's extraction script sets each via layer's cut resistance before it extracts, and the flow extracts with the technology's own values; that is a likely cause, not traced. The hold paths agree to the picosecond. The flow's own worst paths of the shift mode are register paths, while sign-off names the reset's maximum-delay path to an antenna diode.
+The first correlation runs read the SDC ahead of the extraction. The SDC's port delays refer to the register nearest each clock's mean arrival (``at_mean_arrival``), which it finds when it is read, so the flow's sessions took their reference register from unextracted clock arrivals and sign-off from extracted ones. On this layout that left the fast corner's worst hold, a path from ``m_axis_pixel_tready`` into ``u_fir.hold_valid_reg/D`` timed against the launch of ``u_fill.g_lane[5].beat[113]_reg``, at 0.0956 ns in the flow and 0.0624 ns in sign-off (33.2 ps), and the gating check of ``_26553_`` at the slow corner 4.7 ps apart. flow/eco_correlation.tcl and flow/eco_timing.tcl now read the SDC after the extraction. With that change the timing round of attempt 12 read ``worst slack min 0.060`` in place of 0.063, still had no endpoint to repair, and wrote the same database, and the final DEF stayed ``1c1d80af...``.
+
+On the first complete ECO layout (attempt 10), with the SDC read first, the largest difference was 41.3 ps, on the same gating check of ``_26553_`` at the slow corner (sign-off 1.1220 ns, flow 1.1633 ns); that record named the via resistances of sign-off's extraction as a likely cause. The order of the SDC and the extraction is the cause found on attempt 12's layout; the first layout was not timed again.
