@@ -21,3 +21,5 @@ ECO trials 1 to 4: edits and routing on the release 1.1 database,ab18107,ECO rou
 ECO trial 5: first patch with the strobe from the fourth stage,ab18107,ECO routing and timing round (clamp_5 at -2.42 ns),-2.417,,-0.383,,0,,eco_saturation.rst
 ECO trials 6 to 9: timing round and reroute,17239e8,ECO reroute (DRT-1010 after extraction in the session; reroute at 8 minutes an iteration),+1.131,0,-0.383,,,,eco_saturation.rst
 first complete ECO layout: make eco and signoff run --record on the ECO configuration,9a74905,GDS and full sign-off of the ECO (SIGNOFF PASS; clk register skew 0.812 ns against the 0.5 ns goal),+1.122,0,+0.063,,0,565558,eco_saturation.rst signoff.csv
+ECO attempt 11: copied gate clocked from the base's leaf-gate level,e1823d4,ECO routing and timing round (hold -0.003 ns at 10 endpoints; reroute of 23 nets stopped at 19 violations),+1.131,0,-0.003,,19,,eco_saturation.rst
+release 1.2 layout: make signoff RECORD=1 and a second build from two clean checkouts (same ECO final DEF and hand-off set),0b5e41c,GDS and full sign-off of the base and the ECO (SIGNOFF PASS both),+1.126,0,+0.062,,0,565919,eco_saturation.rst signoff.csv
