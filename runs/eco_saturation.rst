@@ -42,6 +42,20 @@ The placement stage reads the patch description and the base's final database, r
 - restitches the chains: the count's 17 flops join chain 2, ``clamp_6`` and ``upper_ones_5`` chains 3 and 4, and ``s_axil_rdata[16]`` chain 7;
 - legalizes the new cells with every base cell locked, then repairs the fanout of the copied cones (20 nets, 46 buffers) and the hold of the new paths (30 delay cells) on placement estimates, with 0.15 ns more uncertainty on the paths from clk to s_axil_aclk than the flow's tolerance, since the estimates read those 0.08 to 0.11 ns better than the routed layout (attempt 11), and legalizes again.
 
+Release 1.2 layout
+------------------
+
+The layout of release 1.2 is attempt 12 below, built by make from the scripts of commit 0b5e41c (runs/release_1_2.rst gives its two clean builds and the record run). From the ECO's sign-off run (``signoff run signoff/daisy_dmas_eco.toml``):
+
+.. code-block:: text
+
+   cells_added 434 (target at most 710)    cells_removed 200    cells_resized 0    cells_moved 0
+   nets_rerouted 1097                       router_violations 0  drc_violations 0
+   setup_slack_ns 1.125642 (func, slow)     hold_slack_ns 0.062371 (fast)
+   cell_area_um2 565918.6                   power_mw 63.494      port_skew_ns 0.374
+
+The ECO's own cells are the 20 new registers, the 334 cone cells, the clock gate and its three cluster buffers, the 46 fanout buffers and the 30 hold delay cells of the placement stage, and the routing stage's antenna diodes (190 in the final DEF against the base's 183); sign-off's count of 434 was not split further. The 200 removed cells are the base's read multiplexer and its repair buffers, each named in the frozen table's except list. No base cell moved or changed its master. The routing stage drew 707 nets again, 434 of them new (``nets rerouted: 707, of them new: 434``); sign-off counts 1,097 nets whose wires differ from the base's, since the router also moves neighbours.
+
 Release 1.1 loose ends
 ----------------------
 

@@ -10,19 +10,26 @@ The picture is the routed layout of release 1.2, the ECO layout of the record ru
 
 **Release 1.2** adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits, a frozen table and its own targets.
 
-The release 1.2 layout comes from the scripts of commit 0b5e41c. Two clean clones of that commit, each with an empty build folder, built the base and the ECO and wrote the same base final DEF (release 1.1's, `dbcd6e1c...`), and the same ECO final DEF (`1c1d80af...`) and GDS. In one of them `make signoff RECORD=1` gave SIGNOFF PASS on both configurations and wrote runs/signoff.csv; the base's rows came out as recorded before. Commit fbe4fd6 then changed only the order in which the ECO's timing round and its correlation script read the SDC and the extraction; the timing round still repairs nothing and the working build's final DEF and GDS stayed the same. The project's own checks of that run were still running when this commit was made, so their figures are left out of the table below. Release 1.2 has **no release run yet**.
+The release 1.2 layout comes from the scripts of commit 0b5e41c. Two clean clones of that commit, each with an empty build folder, built the base and the ECO and wrote the same base final DEF (release 1.1's, `dbcd6e1c...`), and the same ECO final DEF (`1c1d80af...`), GDS and hand-off set (runs/release_1_2.rst lists their sha256). In one of them `make signoff RECORD=1` gave SIGNOFF PASS on both configurations and wrote runs/signoff.csv; the base's rows came out as recorded before. Commit fbe4fd6 then changed only the order in which the ECO's timing round and its correlation script read the SDC and the extraction; the timing round still repairs nothing and the working build's final DEF and GDS stayed the same. Every project check of the record run passed on the ECO layout (scan shift simulation of 8 chains in 788 shifts, four-state, lane latency, idle power, stage balance, clock report with every B_CLK ahead of its read registers, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record), and the second clone's hand-off set is the first's, file for file. Release 1.2 has **no release run yet**.
 
 **Release 1.1 is commit 41929e9**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS with every figure equal to the record and every project check passing (runs/release_1_1.rst). Its layout is the base of release 1.2. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst). The pending list is empty.
 
-Release 1.2 figures (sign-off of the ECO configuration, from the record run of 0b5e41c), with release 1.1's beside those that moved:
+Release 1.2 figures (sign-off of the ECO configuration and the project's own checks on the ECO layout, from the record run of 0b5e41c), with release 1.1's beside those that moved:
 
 | figure | limit or target | release 1.2 | release 1.1 |
 |---|---|---|---|
 | setup, func, slow corner | at least +0.946 ns kept | +1.126 ns | +1.131 ns |
 | hold, fast corner | at least +0.05 ns | +0.062 ns | +0.063 ns |
+| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.290 / +0.415 ns | +0.283 / +0.405 ns |
+| clk register skew, slow corner | at most 0.5 ns | 0.448 ns | 0.406 ns |
+| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.102 ns | +0.089 ns |
 | port skew (sign-off's figure, the larger of the two clocks') | 0.5 ns clk, 0.6 ns s_axil_aclk | 0.374 ns | 0.366 ns |
+| stage balance | at most 1.5 ns | 0.970 ns | 0.973 ns |
+| lane latency | 9 in every lane | 9 in every lane | 9 |
+| idle power ratio, typical | at most 15% | 6.26% (estimate) | 6.22% |
 | static IR drop | 2% per rail | 0.040% | 0.040% |
 | tile time | at most 88,500 cycles | 88,064 | 88,064 |
+| scan shift simulation | every chain at its length | 8 chains, 788 shifts | 8 chains, 771 shifts |
 | cells added, removed, resized, moved | added at most 710, none moved | 434, 200, 0, 0 | |
 | nets rerouted | | 1,097 | |
 | standard-cell area | | 565,919 um2 | 562,426 um2 |
