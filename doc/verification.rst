@@ -109,7 +109,23 @@ Release 1.1's testbench stays as it is. The ``SATURATED`` register is tested by 
    * - ``test=saturation_resets``
      - each reset alone and both together, while idle with a count held, in mid-frame and in the last drain, each followed by a read of ``SATURATED`` in the first cycle the slave accepts it (0); ``rst_n`` at every position of a START that follows a clamped frame
 
-The 512-tile frame of ``test=saturation`` needs no generated files, so it runs in the sign-off bench, and on both netlists. Ten copies of the RTL with a planted fault were each seen to fail a run: the -32,768 case counted, no clear at START, the count taken on the truncated quotient, the count without reset, a write to 0x18 answered OKAY, bit 16 dropped (caught only by the 512-tile frame), an exact -32,768 counted, 0x1C reading the count, the count frozen while ``BUSY``, and a wrong increment. The default mutant draw put no mutant in the count's logic. A draw with ``--seed 2`` put one there (``rounds_to_minimum`` stuck at 1), which ``test=saturation_resets`` caught. These copies and draws were run on an earlier form of the clamp strobe, which took the strobe from the fourth stage, and were not repeated on the final one.
+The 512-tile frame of ``test=saturation`` needs no generated files, so it runs in the sign-off bench, and on both netlists. Ten copies of the RTL with a planted fault were each seen to fail a run: the -32,768 case counted, no clear at START, the count taken on the truncated quotient, the count without reset, a write to 0x18 answered OKAY, bit 16 dropped (caught only by the 512-tile frame), an exact -32,768 counted, 0x1C reading the count, the count frozen while ``BUSY``, and a wrong increment. The default mutant draw put no mutant in the count's logic. A draw with ``--seed 2`` put one there (``rounds_to_minimum`` stuck at 1), which ``test=saturation_resets`` caught. These copies and draws were first run on an earlier form of the clamp strobe, which took the strobe from the fourth stage.
+
+``make eco-bad-rtl`` (eco/bad_rtl.py) plants the ten faults again in the final patched RTL and builds and runs the patched bench on each copy (``test=saturation``, ``test=saturation_resets``, ``test=ready``, ``test=registers``), after a copy without a fault that must pass all four. The exact -32,768 case of the earlier list is replaced by a quotient of exactly 32,767 counted, since the final strobe has no separate test of the lower bound that such a fault could change. On the patched copy of the sources, whose patches are those of release 1.2, it gave::
+
+   minimum_counted (every quotient below the range counted, the one that rounds to -32,768 too): caught by +test=saturation, +test=saturation_resets
+   upper_bound_counted (a quotient of exactly 32,767 counted): caught by +test=saturation, +test=saturation_resets
+   truncated (the count taken on the shifted value before rounding): caught by +test=saturation, +test=saturation_resets
+   start_kept (no clear at the frame start): caught by +test=saturation
+   reset_lost (the count without its reset): caught by +test=saturation_resets
+   sixteen_bits (bit 16 dropped): caught by +test=saturation
+   double_count (a wrong increment): caught by +test=saturation, +test=saturation_resets
+   write_accepted (a write to 0x18 answered OKAY): caught by +test=saturation, +test=registers
+   alias_1c (0x1C reading the count): caught by +test=saturation, +test=ready, +test=registers
+   held_while_busy (the count frozen while BUSY): caught by +test=saturation, +test=saturation_resets
+   BAD RTL PASS: every planted fault fails a run (10 cases)
+
+Run with ``--case unchanged``, a copy without a fault taken as a case, it ends ``unchanged (no fault): NOT CAUGHT, every run passed`` and ``BAD RTL FAIL``, exit 1. The target is not part of CI or make signoff; it takes about five minutes on four cores. The ``--seed 2`` mutant draw was not repeated on the final strobe.
 
 On the patched RTL the draw catches 27 of 30 mutants over all modules and 18 of 20 in control logic (90.0% and 90.0%, sign-off of the ECO layout). Four survivors are release 1.1's (``dmas_accum`` read in a first pass, the lane-free limit, ``full_count - 1`` bit 1, ``tiles_left[4]``, above). The fifth is new: ``u_finalize.difference_4[38]`` stuck at 1 in ``&difference_4[49:k]``. It changes the upper-ones register only for a negative difference whose bit 38 is 0, and no such difference occurs, because :math:`v > -2^{35}` (Daisy-DMAS specification, Finalize), so every negative difference has bits 49 to 35 set. No run can catch it, and the proof of the tool, which starts the difference register from any value, does not see the range.
 

@@ -140,7 +140,13 @@ clean-eco:
 # TIMING CORRELATION
 # The worst paths of the ECO's sign-off run, timed again by the flow on the
 # final layout with sign-off's capacitance scaling.
-.PHONY: eco-correlation
+.PHONY: eco-correlation eco-bad-rtl
+
+# PLANTED FAULTS
+# Ten copies of the patched RTL, each with one fault in the SATURATED logic,
+# must each fail a bench run that tests the register (eco/bad_rtl.py).
+eco-bad-rtl: $(ECO_SRC)/patched.txt
+	taskset -c $(FLOW_CPUS) python3 eco/bad_rtl.py --work $(ECO)/bad_rtl --jobs 3
 
 eco-correlation:
 	@python3 flow/eco_correlation.py --report build/signoff/$(DESIGN)_eco/report.json --odb $(ECO_FINAL_ODB) \
