@@ -57,7 +57,7 @@ It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design
 
 `make eco` builds the release 1.2 layout in `build/eco/` from the base's final database: the patched copy and its synthesis (`make eco-src`, `make eco-synth`), the patch analysis (`flow/eco_netlist.py`), the netlist change, sweep, scan restitching, placement and electrical repair with every base cell locked (`flow/eco_place.tcl`), the incremental routing (`flow/eco_route.tcl`), a timing round on sign-off's capacitance scaling (`flow/eco_timing.tcl`) with a reroute where it repaired anything, and the base's fill and GDS scripts. `make signoff` builds the base and the ECO, runs `signoff run` on both configurations, then the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes both runs' figures to runs/signoff.csv, and `RELEASE=1` holds both to the sign-off command's release bars. `make eco-correlation` times the ECO sign-off run's worst paths again with the flow (runs/eco_saturation.rst, Timing correlation). Every stage writes a database and reruns only when the content of its inputs changes.
 
-Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report` (and its bad inputs, `make clock-report-cases`), `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`), and `make eco-bad-rtl`, ten planted faults in the patched RTL that must each fail a bench run (Daisy-DMAS verification notes, Release 1.2 bench).
+Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make clock-report` (and its bad inputs, `make clock-report-cases`), `make stage-balance`, `make grid-picture`, `make placed-picture`, and the bad-input cases of the own checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`), and `make eco-bad-rtl`, ten planted faults in the patched RTL that must each fail a bench run (Verification, Release 1.2 bench).
 
 ## Contents
 
