@@ -18,7 +18,7 @@ Release 1.2 changes the views in these ways. The pins, their shapes and the outl
      - made by
    * - ``daisy_dmas.gds``
      - the layout
-     - a copy of ``build/flow/final.gds``
+     - a copy of ``final.gds`` of the layout (``build/eco/`` for release 1.2)
    * - ``daisy_dmas.lef``
      - abstract with every signal pin, the VDD and VSS pins and the antenna areas of the signal pins
      - ``write_abstract_lef``, then ``flow/13_handoff_lef.py``
@@ -30,10 +30,10 @@ Release 1.2 changes the views in these ways. The pins, their shapes and the outl
      - as above
    * - ``daisy_dmas.v``
      - the final netlist, with fill and antenna diode cells
-     - a copy of ``build/flow/final.v``
+     - a copy of ``final.v`` of the layout (``build/eco/`` for release 1.2)
    * - ``daisy_dmas.spef``
      - the parasitics of the final layout
-     - a copy of ``build/flow/final.spef``
+     - a copy of ``final.spef`` of the layout (``build/eco/`` for release 1.2)
    * - ``daisy_dmas_func_slow.sdc`` and the five others
      - constraints of one mode at one corner, with every port delay as a number
      - ``flow/13_handoff_sdc.tcl``
@@ -214,7 +214,7 @@ Clocks
 
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report``, record run of commit 4533097).
+The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.2 ECO layout, record run of commit 0b5e41c).
 
 .. list-table::
    :header-rows: 1
@@ -223,16 +223,16 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - ``clk`` min / mean / max
      - ``s_axil_aclk`` min / mean / max
    * - slow (1.08 V, 125 C)
-     - 3.339 / 3.516 / 3.745 ns
-     - 3.253 / 3.604 / 3.823 ns
+     - 3.297 / 3.521 / 3.746 ns
+     - 3.265 / 3.623 / 3.835 ns
    * - typical (1.20 V, 25 C)
-     - 2.114 / 2.230 / 2.372 ns
-     - 2.027 / 2.256 / 2.390 ns
+     - 2.096 / 2.233 / 2.373 ns
+     - 2.035 / 2.269 / 2.398 ns
    * - fast (1.32 V, -40 C)
-     - 1.401 / 1.505 / 1.610 ns
-     - 1.377 / 1.530 / 1.613 ns
+     - 1.401 / 1.507 / 1.610 ns
+     - 1.382 / 1.538 / 1.618 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.1 layout has 0.283 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.405 ns the other way at the fast corner (``make clock-report``, record run of commit 4533097), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.1 layout has 0.283 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.405 ns the other way at the fast corner (``make clock-report``, record run of commit 4533097), and the release 1.2 ECO layout 0.290 and 0.415 ns (record run of commit 0b5e41c), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------
