@@ -140,12 +140,12 @@ Power
 
 VDD and VSS are the vertical TopMetal1 straps and the ring. The chip joins them from TopMetal2 through TopVia2 over the straps. Where two TopMetal2 lines wider than 5 um run side by side for more than 50 um, they must stay 5 um apart (the kit's TM2.bR), straps and rings included. The block has no TopMetal2 of its own, so the rule falls only on the chip's grid above it.
 
-The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (63.5 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.475 mV, or 0.040% (sign-off, record run of commit 4533097). That leaves about 1.96% of the budget to the chip's grid down to those pins.
+The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (63.5 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.475 mV, or 0.040% (sign-off, record runs of commit 4533097 for release 1.1 and of commit 0b5e41c for the release 1.2 ECO layout, both 0.475 mV). That leaves about 1.96% of the budget to the chip's grid down to those pins.
 
 Power figures
 ~~~~~~~~~~~~~
 
-Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power``, record run of commit 4533097). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
+Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power`` on the release 1.2 ECO layout, record run of commit 0b5e41c). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -160,50 +160,50 @@ Idle and busy power of the standard cells, from the testbench's workload run (``
      - idle ratio
    * - slow
      - idle
-     - 1.081 mW
+     - 1.089 mW
      - 0.274 mW
      - 0.012 mW
-     - 1.367 mW
+     - 1.375 mW
      - 0.024 mW
-     - 6.13%
+     - 6.16%
    * - slow
      - busy
-     - 6.745 mW
-     - 12.244 mW
-     - 3.323 mW
-     - 22.311 mW
+     - 6.755 mW
+     - 12.250 mW
+     - 3.328 mW
+     - 22.334 mW
      - 27.165 mW
      - 
    * - typical
      - idle
-     - 1.370 mW
+     - 1.380 mW
      - 0.329 mW
      - 0.003 mW
-     - 1.701 mW
+     - 1.712 mW
      - 0.004 mW
-     - 6.22%
+     - 6.26%
    * - typical
      - busy
-     - 8.588 mW
-     - 14.528 mW
-     - 4.217 mW
-     - 27.333 mW
+     - 8.601 mW
+     - 14.536 mW
+     - 4.223 mW
+     - 27.360 mW
      - 35.882 mW
      - 
    * - fast
      - idle
-     - 1.710 mW
+     - 1.723 mW
      - 0.401 mW
      - 0.007 mW
-     - 2.118 mW
+     - 2.131 mW
      - 0.011 mW
-     - 6.26%
+     - 6.29%
    * - fast
      - busy
-     - 10.810 mW
-     - 17.719 mW
-     - 5.322 mW
-     - 33.852 mW
+     - 10.826 mW
+     - 17.729 mW
+     - 5.330 mW
+     - 33.886 mW
      - 47.613 mW
      - 
 
