@@ -1,7 +1,7 @@
 Clamped-pixel count as a functional ECO
 =======================================
 
-Release 1.2 adds the ``SATURATED`` register (0x18) to the routed layout of release 1.1, commit 41929e9. The base's RTL, testbench and scripts are unchanged, so make still rebuilds its final database. eco/rtl.patch, eco/model.patch and eco/tb.patch are applied by ``make eco-src`` to a copy in build/eco/src, and ``make eco-synth`` synthesizes the copy with the base's script and settings. ``make eco`` then changes the base's final database in four stages, each with its database: the patch analysis (flow/eco_netlist.py), the netlist change and placement (flow/eco_place.tcl), the routing (flow/eco_route.tcl) and one timing round (flow/eco_timing.tcl), followed by the base's own fill and GDS scripts.
+Release 1.2 adds the ``SATURATED`` register (0x18) to the routed layout of release 1.1, commit 41929e9. The base's RTL, testbench and scripts are unchanged, so make still rebuilds its final database. eco/rtl.patch, eco/model.patch and eco/tb.patch are applied by ``make eco-src`` to a copy in build/eco/src, and ``make eco-synth`` synthesizes the copy with the base's script and settings. ``make eco`` then changes the base's final database in four stages, each with its database: the patch analysis (flow/eco_netlist.py), the netlist change and placement (flow/eco_place.tcl), the routing (flow/eco_route.tcl) and one timing round (flow/eco_timing.tcl), then a reroute of what that round changed (flow/eco_route.tcl again, which hands the database on when the round changed no net, as on the release 1.2 layout) and the base's own fill and GDS scripts.
 
 Patch
 -----
