@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 adds the ``SATURATED`` register to release 1.1's layout as a functional ECO (runs/eco_saturation.rst). Its layout comes from the scripts of commit 0b5e41c. This record gives the two clean builds of that commit, the record run and the release run.
+Release 1.2 adds the ``SATURATED`` register to release 1.1's layout as a functional ECO (runs/eco_saturation.rst). Its layout comes from the scripts of commit 0b5e41c. Release 1.2 is commit 2fcba28. This record gives the two clean builds of 0b5e41c, the record run and the release run.
 
 Two clean builds
 ----------------
@@ -86,4 +86,71 @@ Every bank's B_CLK comes 0.324 to 1.506 ns ahead of its earliest read register.
 Release run
 -----------
 
-``make signoff RELEASE=1`` runs in a clean clone of commit 2fcba28, the commit that holds the record above; its result is not in this record yet.
+Release 1.2 is commit 2fcba28, which holds the record above; it differs from 0b5e41c only in the order in which the ECO's timing round and correlation script read the SDC and the extraction (shown above to leave the layout unchanged), and in documents and records. ``make signoff RELEASE=1`` was run in a fresh clone of that commit with an empty build folder, four threads a stage and eight for detailed routing (``taskset -c 0-7 make signoff RELEASE=1 FLOW_CPUS=0-3 ROUTE_CPUS=0-7``), so that the sign-off command ran with ``--release`` on both configurations and compared each with runs/signoff.csv. The pending list was empty. The run took 162 minutes: the base flow 27, the ECO stages 108 (its first detailed routing 6,069 s), the two sign-off runs side by side 9, the own checks and the hand-off set 18.
+
+.. code-block:: text
+
+   signoff run signoff/daisy_dmas.toml --release: SIGNOFF PASS daisy_dmas: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults (exit 0, 474 s)
+   signoff run signoff/daisy_dmas_eco.toml --release: SIGNOFF PASS daisy_dmas_eco: 30 passed; not applicable: lock, rebuilt, levels, faults (exit 0, 517 s)
+   check                  result    time  figure
+   signoff daisy_dmas     PASS      474s  SIGNOFF PASS daisy_dmas: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff daisy_dmas_eco PASS      517s  SIGNOFF PASS daisy_dmas_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   scan-sim               PASS      258s  SCAN PASS 8 chains, 788 shifts
+   four-state             PASS        7s  PASS: no control output is unknown after both resets on rtl, 1_synth, final
+   lane-latency           PASS        2s  PASS: every path from E0 reaches the pixel sum register in exactly 9 edges in each of 6 lanes
+   idle-power             PASS      308s  idle ratio 6.26% at the typical corner (1.7116 mW idle against 27.3605 mW busy), 6.16% slow, 6.29% fast, limit 15.0%
+   stage-balance          PASS        9s  spread 0.970 ns, from E4-E5 at 8.226 ns to E3-E4 at 9.196 ns, limit 1.50 ns
+   clock-report           PASS       39s  PASS fast
+   floorplan-check        PASS        2s  flops 5206, without scan 0, latches 0
+   handoff                PASS      161s  PASS: 16 files in build/eco/handoff, listed in daisy_dmas.sha256
+   frame-bench            PASS       53s  FRAME PASS: test=frame bit-exact against the model on the RTL in 3 s
+   clone record           PASS        0s  18 registers, 108 register copies, 116 copies of common gates, 0 tie cells.
+   PASS: every sign-off run and every own check
+
+The ECO configuration's verdict, group by group::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         no lock beside the clone, so nothing was compared
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS daisy_dmas_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock line is shortened here; the tool's own line names the folder it looked for. Both runs note that the kit's extra rules were not run, as for any release of over 10,000 cells. The record check compared 20 figures of each configuration with runs/signoff.csv, and every one came out equal to its recorded value, for example (ECO)::
+
+   setup_slack_ns     1.1256, recorded as 1.1256 (within 0.2)
+   hold_slack_ns      0.062371, recorded as 0.062371 (within 0.2)
+   power_mw           63.494, recorded as 63.494 (within 1.27)
+   cell_area_um2      5.6592e+05, recorded as 5.6592e+05 (within 1.13e+04)
+   wire_length_um     1.8132e+06, recorded as 1.8132e+06 (within 3.63e+04)
+
+The release run wrote the base final DEF ``dbcd6e1c...`` (release 1.1's), the ECO final DEF ``1c1d80afbb676e176d3a6545ea77b213c58db5db728860c6bf8fb38b6cce3f88`` and the ECO GDS ``25daa374bc3817570e2911045c4f5f6c1fefa92323dba008fc50e67af6830fe7``, the third clean build to write each, and its hand-off set (``build/eco/handoff/``, with ``daisy_dmas.sha256``) is file for file the one listed under Two clean builds. Every figure of the README's tables therefore holds for this release.

@@ -23,3 +23,4 @@ ECO trials 6 to 9: timing round and reroute,17239e8,ECO reroute (DRT-1010 after 
 first complete ECO layout: make eco and signoff run --record on the ECO configuration,9a74905,GDS and full sign-off of the ECO (SIGNOFF PASS; clk register skew 0.812 ns against the 0.5 ns goal),+1.122,0,+0.063,,0,565558,eco_saturation.rst signoff.csv
 ECO attempt 11: copied gate clocked from the base's leaf-gate level,e1823d4,ECO routing and timing round (hold -0.003 ns at 10 endpoints; reroute of 23 nets stopped at 19 violations),+1.131,0,-0.003,,19,,eco_saturation.rst
 release 1.2 layout: make signoff RECORD=1 and a second build from two clean checkouts (same ECO final DEF and hand-off set),0b5e41c,GDS and full sign-off of the base and the ECO (SIGNOFF PASS both),+1.126,0,+0.062,,0,565919,eco_saturation.rst signoff.csv
+release 1.2: make signoff RELEASE=1 from a clean checkout,2fcba28,GDS and full sign-off of the base and the ECO with --release (SIGNOFF PASS both with record),+1.126,0,+0.062,,0,565919,release_1_2.rst

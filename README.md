@@ -8,13 +8,13 @@ The picture is the routed layout of release 1.2, the ECO layout of the record ru
 
 ## Status
 
-**Release 1.2** adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits, a frozen table and its own targets.
+**Release 1.2 is commit 2fcba28**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS with `--release` for the base and for the ECO, every figure equal to the record, and every project check passing (runs/release_1_2.rst). It adds one read-only register, `SATURATED` at 0x18: the number of pixels of the current frame, or of the last frame once `BUSY` is clear, whose rounded quotient in finalize lay outside the 16-bit range (Daisy-DMAS interface, Registers). It is built as a functional ECO on release 1.1's routed layout, by the ECO rule of the statement of work: release 1.1's RTL, testbench and scripts are unchanged and still rebuild its database, the RTL, model and testbench changes are patches in eco/ that make applies to a copy, and `make eco` makes the change on the base's final database by script (runs/eco_saturation.rst). The ECO has its own sign-off configuration, signoff/daisy_dmas_eco.toml, with the same limits, a frozen table and its own targets.
 
-The release 1.2 layout comes from the scripts of commit 0b5e41c. Two clean clones of that commit, each with an empty build folder, built the base and the ECO and wrote the same base final DEF (release 1.1's, `dbcd6e1c...`), and the same ECO final DEF (`1c1d80af...`), GDS and hand-off set (runs/release_1_2.rst lists their sha256). In one of them `make signoff RECORD=1` gave SIGNOFF PASS on both configurations and wrote runs/signoff.csv; the base's rows came out as recorded before. Commit fbe4fd6 then changed only the order in which the ECO's timing round and its correlation script read the SDC and the extraction; the timing round still repairs nothing and the working build's final DEF and GDS stayed the same. Every project check of the record run passed on the ECO layout (scan shift simulation of 8 chains in 788 shifts, four-state, lane latency, idle power, stage balance, clock report with every B_CLK ahead of its read registers, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record), and the second clone's hand-off set is the first's, file for file. Release 1.2 has **no release run yet**.
+The release 1.2 layout comes from the scripts of commit 0b5e41c. Two clean clones of that commit, each with an empty build folder, built the base and the ECO and wrote the same base final DEF (release 1.1's, `dbcd6e1c...`), and the same ECO final DEF (`1c1d80af...`), GDS and hand-off set (runs/release_1_2.rst lists their sha256). In one of them `make signoff RECORD=1` gave SIGNOFF PASS on both configurations and wrote runs/signoff.csv; the base's rows came out as recorded before. Commit fbe4fd6 then changed only the order in which the ECO's timing round and its correlation script read the SDC and the extraction; the timing round still repairs nothing and the working build's final DEF and GDS stayed the same. Every project check of the record run passed on the ECO layout (scan shift simulation of 8 chains in 788 shifts, four-state, lane latency, idle power, stage balance, clock report with every B_CLK ahead of its read registers, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record), and the second clone's hand-off set is the first's, file for file. The release run of 2fcba28 wrote the same base and ECO DEFs, ECO GDS and hand-off set again, a third time.
 
 **Release 1.1 is commit 41929e9**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS with every figure equal to the record and every project check passing (runs/release_1_1.rst). Its layout is the base of release 1.2. Release 1.0 is commit 4cd99f8 (runs/release_1_0.rst). The pending list is empty.
 
-Release 1.2 figures (sign-off of the ECO configuration and the project's own checks on the ECO layout, from the record run of 0b5e41c), with release 1.1's beside those that moved:
+Release 1.2 figures (sign-off of the ECO configuration and the project's own checks on the ECO layout, from the release run of 2fcba28, equal to the record run of 0b5e41c), with release 1.1's beside those that moved:
 
 | figure | limit or target | release 1.2 | release 1.1 |
 |---|---|---|---|
@@ -41,9 +41,9 @@ Release 1.2 figures (sign-off of the ECO configuration and the project's own che
 
 Release 1.1's port skew row in its records named clk and the 0.5 ns limit. The figure is sign-off's largest over both clocks, and from release 1.1 on it is s_axil_aclk's, whose limit is 0.6 ns; clk's own port skew was 0.187 ns (runs/eco_saturation.rst, Release 1.1 loose ends).
 
-Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with ten runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the constraints of both modes, the fixed outline, power grid, placement with the clone record, scan stitching, the clock tree, routing, repair, fill and GDS, a layout and hand-off set that repeat byte for byte from one commit's clean builds, and the whole sign-off of release 1.1 from a clean checkout with its record. For release 1.2: the RTL, model and testbench patches with two new bench runs, the patched bench, coverage and mutants in CI, the ECO stages, the ECO layout with its record, built the same twice from clean clones, and the timing correlation.
+Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with ten runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the constraints of both modes, the fixed outline, power grid, placement with the clone record, scan stitching, the clock tree, routing, repair, fill and GDS, a layout and hand-off set that repeat byte for byte from one commit's clean builds, and the whole sign-off of release 1.1 from a clean checkout with its record. For release 1.2: the RTL, model and testbench patches with two new bench runs, the patched bench, coverage and mutants in CI, the ECO stages, the ECO layout with its record, built the same three times from clean clones, the timing correlation, the planted faults of the final RTL, and the release run.
 
-Open: release 1.2's release run (`make signoff RELEASE=1` from a clean checkout); the flow's base stages still read one nominal extraction at every corner (the ECO's timing round reads sign-off's scaling); no RTL clock enable in the sequencer; the Liberty views carry no on-chip variation; the `.odb` databases of two builds differ from global routing on, while their DEFs are the same. The copied cone of the read multiplexer replaces the base's (200 base cells removed, listed in the frozen table), as the cone copy of a functional ECO does. The ECO's first detailed routing takes 35 iterations and 100 to 110 minutes, with one thread busy for most of it, in the crowded band above bank 1 where the register file and every new cell sit.
+Open: the flow's base stages still read one nominal extraction at every corner (the ECO's timing round reads sign-off's scaling); no RTL clock enable in the sequencer; the Liberty views carry no on-chip variation; the `.odb` databases of two builds differ from global routing on, while their DEFs are the same. The copied cone of the read multiplexer replaces the base's (200 base cells removed, listed in the frozen table), as the cone copy of a functional ECO does. The ECO's first detailed routing takes 35 iterations and 100 to 110 minutes, with one thread busy for most of it, in the crowded band above bank 1 where the register file and every new cell sit.
 
 ## Using the repository
 
