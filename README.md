@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the patched copy of the sources (`make eco-src`) with `signoff run signoff/daisy_dmas_eco.toml --only design,bench,coverage,mutants` on it, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took 7.7 minutes from an empty build folder in a clean clone with an empty HOME, on six cores (commit 2fcba28).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the patched copy of the sources (`make eco-src`) with `signoff run signoff/daisy_dmas_eco.toml --only design,bench,coverage,mutants` on it, the 512-tile frame on the RTL (`make frame-bench`), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), and the early sign-off run on the placed database. It took 8.2 minutes from an empty build folder in a clean clone with an empty HOME, on six cores (commit 0e3f6c9).
 
 `make eco` builds the release 1.2 layout in `build/eco/` from the base's final database: the patched copy and its synthesis (`make eco-src`, `make eco-synth`), the patch analysis (`flow/eco_netlist.py`), the netlist change, sweep, scan restitching, placement and electrical repair with every base cell locked (`flow/eco_place.tcl`), the incremental routing (`flow/eco_route.tcl`), a timing round on sign-off's capacitance scaling (`flow/eco_timing.tcl`) with a reroute where it repaired anything, and the base's fill and GDS scripts. `make signoff` builds the base and the ECO, runs `signoff run` on both configurations, then the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance and clock report, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched RTL, the clone record) and closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes both runs' figures to runs/signoff.csv, and `RELEASE=1` holds both to the sign-off command's release bars. `make eco-correlation` times the ECO sign-off run's worst paths again with the flow (runs/eco_saturation.rst, Timing correlation). Every stage writes a database and reruns only when the content of its inputs changes.
 
