@@ -201,17 +201,11 @@ flow-cases: $(CHECKED) $(DETAILED)
 
 # TESTS
 # Every step runs, and the target fails at the end if any of them failed.
-# The ECO's bench runs on the patched copy of the sources. The early sign-off
-# reads the database with the lane clones in place.
+# The early sign-off reads the database with the lane clones in place.
 test:
 	@failed=""; \
 	python3 -m pytest -q tests/test_model.py || failed="$$failed model"; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci_signoff || failed="$$failed bench"; \
-	if $(MAKE) --no-print-directory eco-src; then \
-	  signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage,mutants --out build/ci_signoff_eco || failed="$$failed eco-bench"; \
-	else \
-	  failed="$$failed eco-src"; \
-	fi; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
 	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \
@@ -232,6 +226,5 @@ placed-picture: $(REPORTS)/placed.png
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
-include flow/eco.mk
 include flow/signoff.mk
 include flow/views.mk

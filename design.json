@@ -40,7 +40,9 @@
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers +seed=8",
       "+test=strips +seed=9",
-      "+test=stalls +seed=10"
+      "+test=stalls +seed=10",
+      "+test=saturation +seed=11",
+      "+test=saturation_resets +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,7 +57,7 @@ own-cases:
 # FRAME AT THE TILE LIMIT
 # The bench's run test=frame reads a frame of 512 tiles and the model's pixel stream for it from
 # files that tb/frame_streams.py writes, so it runs here on the RTL and not in the sign-off bench.
-# FRAME_SOURCES may name a folder with its own rtl, tb, model and tests, such as the ECO's
+# FRAME_SOURCES may name a folder with its own rtl, tb, model and tests, such as a
 # patched copy; the run then starts in that folder with every RTL file in it.
 FRAME := $(CHECK_BUILD)/frame
 FRAME_SOURCES ?= .
@@ -74,22 +74,36 @@ frame-cases:
 	$(call fails,frame_gate_out,patch -s -o - rtl/daisy_dmas.sv tests/cases/frame_gate_out.patch > $(CASES)/frame_gate_out.sv && python3 tb/frame_run.py --work $(CASES)/frame_gate_out --rtl $(filter-out rtl/daisy_dmas.sv,$(RTL)) $(CASES)/frame_gate_out.sv,first frame after rst_n: tile 0 pixel latency 36 cycles)
 
 # SIGN-OFF
-# The command judges the base layout and the ECO's in full, then every own
-# check runs on the ECO's layout, the hand-off set is built from it, and the
-# table of their results goes to $(ECO_REPORTS)/own_checks.txt.
+# The command judges the layout in full, then every own check runs on it, the
+# hand-off set is built from it, and the table of their results goes to
+# $(REPORTS)/own_checks.txt.
 # The recipe names a copy of MAKE, because make -n runs every line that names
 # MAKE itself and would start the whole sign-off.
 OWN_MAKE := $(MAKE)
 
-# RECORD=1 also writes the runs' figures to runs/signoff.csv, and RELEASE=1
-# holds both runs to the sign-off command's release bars (--release).
+# RECORD=1 also writes the run's figures to runs/signoff.csv, and RELEASE=1
+# holds the run to the sign-off command's release bars (--release).
 RECORD ?=
 RELEASE ?=
 
-signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO)/1_synth.v
-	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(ECO_REPORTS)/own_checks.txt \
-	  --configuration signoff/$(DESIGN).toml --configuration signoff/$(DESIGN)_eco.toml \
-	  --build $(ECO) --final-odb $(ECO_FINAL_ODB) --final-netlist $(ECO)/final.v --final-spef $(ECO)/final.spef \
-	  --synth-netlist $(ECO)/1_synth.v --scan-chains $(ECO_REPORTS)/scan_chains.txt \
-	  --design eco/design.json --sources $(ECO_SRC) --clone-record $(REPORTS)/clone_record.txt \
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
+	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(REPORTS)/own_checks.txt \
+	  --configuration signoff/$(DESIGN).toml \
+	  --build $(BUILD) --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --final-spef $(BUILD)/final.spef \
+	  --synth-netlist $(BUILD)/1_synth.v --scan-chains $(REPORTS)/scan_chains.txt \
+	  --design design.json --sources . --clone-record $(REPORTS)/clone_record.txt \
 	  $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
+# PLANTED FAULTS
+# Ten copies of the RTL, each with one fault in the SATURATED logic, must each
+# fail a bench run that tests the register (tests/bad_rtl.py).
+.PHONY: bad-rtl correlation
+bad-rtl:
+	taskset -c $(FLOW_CPUS) python3 tests/bad_rtl.py --work $(BUILD)/bad_rtl --jobs 3
+
+# TIMING CORRELATION
+# The worst paths of the sign-off run, timed again by the flow on the final
+# layout with sign-off's capacitance scaling.
+correlation:
+	@python3 flow/correlation.py --report build/signoff/$(DESIGN)/report.json --odb $(FINAL_ODB) \
+	  --spef $(BUILD)/final.spef --work $(BUILD)/correlation --output $(REPORTS)/correlation.txt --openroad "$(PINNED)"

@@ -188,7 +188,7 @@ def unpack_accumulator_word(word):
 
 
 # FINALIZE
-def finalize(root_sum, magnitude_sum, shift):
+def rounded_quotient(root_sum, magnitude_sum, shift):
     if not -ROOT_SUM_LIMIT <= root_sum <= ROOT_SUM_LIMIT:
         raise ValueError(f"root sum {root_sum} outside +-{ROOT_SUM_LIMIT}")
     if not 0 <= magnitude_sum <= MAGNITUDE_SUM_LIMIT:
@@ -206,7 +206,18 @@ def finalize(root_sum, magnitude_sum, shift):
     half = 1 << shift
     if remainder > half or (remainder == half and quotient & 1):
         quotient += 1
-    return saturate16(quotient)
+    return quotient
+
+
+def finalize(root_sum, magnitude_sum, shift):
+    return saturate16(rounded_quotient(root_sum, magnitude_sum, shift))
+
+
+# A pixel counts in SATURATED where saturation changes its rounded quotient, so a
+# quotient of exactly -32,768 does not count.
+def finalize_saturates(root_sum, magnitude_sum, shift):
+    quotient = rounded_quotient(root_sum, magnitude_sum, shift)
+    return saturate16(quotient) != quotient
 
 
 # FILTER
@@ -378,25 +389,46 @@ class Pixel(NamedTuple):
     tlast: bool
 
 
-def output_pixels(config, sums_by_tile):
+class Frame(NamedTuple):
+    pixels: list
+    saturated: int
+
+
+def output_frame(config, sums_by_tile):
     pixels = []
+    saturated = 0
     fir = Filter(config.coefficients)
     for tile, sums in enumerate(sums_by_tile):
         strip_start = config.strip_start(tile)
         for pixel, (root_sum, magnitude_sum) in enumerate(sums):
-            value = finalize(root_sum, magnitude_sum, config.shift)
+            quotient = rounded_quotient(root_sum, magnitude_sum, config.shift)
+            value = saturate16(quotient)
+            if value != quotient:
+                saturated += 1
             filtered = fir.push(pixel, value, strip_start)
             pixels.append(Pixel(filtered, pixel_tuser(tile, pixel), pixel == TILE_PIXELS - 1))
-    return pixels
+    return Frame(pixels, saturated)
+
+
+def output_pixels(config, sums_by_tile):
+    return output_frame(config, sums_by_tile).pixels
+
+
+def frame_result(config, windows, offsets):
+    sums_by_tile = (tile_sums(config, windows[tile], offsets[tile]) for tile in range(config.frame_tiles))
+    return output_frame(config, sums_by_tile)
 
 
 def frame_pixels(config, windows, offsets):
-    sums_by_tile = (tile_sums(config, windows[tile], offsets[tile]) for tile in range(config.frame_tiles))
-    return output_pixels(config, sums_by_tile)
+    return frame_result(config, windows, offsets).pixels
+
+
+def stream_result(config, beats, words):
+    return output_frame(config, stream_tile_sums(config, beats, words))
 
 
 def run_streams(config, beats, words):
-    return output_pixels(config, stream_tile_sums(config, beats, words))
+    return stream_result(config, beats, words).pixels
 
 
 # CASE FILES
@@ -453,6 +485,7 @@ def main(argv=None):
     parser.add_argument("--hex", action="store_true", help="print TUSER and TDATA as four hex digits")
     parser.add_argument("--samples", metavar="FILE", help="write the sample stream, one 128-bit beat in hex a line")
     parser.add_argument("--delays", metavar="FILE", help="write the delay stream, one 64-bit word in hex a line")
+    parser.add_argument("--saturated", action="store_true", help="end with the frame's SATURATED count")
     arguments = parser.parse_args(argv)
 
     with open(arguments.case) as handle:
@@ -473,11 +506,14 @@ def main(argv=None):
         with open(arguments.delays, "w") as handle:
             handle.writelines(f"{word:016x}\n" for word in words)
 
-    for pixel in run_streams(config, beats, words):
+    frame = stream_result(config, beats, words)
+    for pixel in frame.pixels:
         if arguments.hex:
             print(f"{pixel.tuser:04x} {pixel.tdata & 0xFFFF:04x} {int(pixel.tlast)}")
         else:
             print(f"{pixel.tuser} {pixel.tdata} {int(pixel.tlast)}")
+    if arguments.saturated:
+        print(f"saturated {frame.saturated}")
     return 0
 
 

@@ -55,6 +55,7 @@ module daisy_dmas #(
   logic [127:0] coefficients;
   logic         frame_toggle;
   logic         done_toggle;
+  logic [16:0]  saturated;
   logic         core_reset_n;
 
   dmas_regs u_regs (
@@ -86,6 +87,7 @@ module daisy_dmas #(
     .coefficients  (coefficients),
     .frame_toggle  (frame_toggle),
     .done_toggle   (done_toggle),
+    .saturated     (saturated),
     .core_reset_n  (core_reset_n)
   );
 
@@ -143,6 +145,7 @@ module daisy_dmas #(
   // SEQUENCER
 
   logic                 frame_start;
+  logic                 clamp;
   logic [1:0]           half_full;
   logic                 release_valid;
   logic                 release_half;
@@ -170,6 +173,8 @@ module daisy_dmas #(
     .frame_toggle       (frame_toggle),
     .done_toggle        (done_toggle),
     .frame_start        (frame_start),
+    .clamp              (clamp),
+    .saturated          (saturated),
     .half_full          (half_full),
     .release_valid      (release_valid),
     .release_half       (release_half),
@@ -329,6 +334,7 @@ module daisy_dmas #(
     .out_ready       (value_ready),
     .out_value       (value),
     .out_tag         (value_tag),
+    .clamp           (clamp),
     .busy            (finalize_busy)
   );
 
@@ -362,5 +368,11 @@ module daisy_dmas #(
   for (genvar l = 0; l < N_LANES; l++) begin : g_latency
     assert property (@(posedge clk) disable iff (!lanes_flushed) (sum_valid || (roots[13*l +: 13] == 13'd0 && magnitudes[16*l +: 16] == 16'd0)));
   end
+
+  // CLAMP STROBE
+
+  // The count takes finalize's strobe on every clk edge, so the strobe must
+  // never be left high while finalize's clock gate is off.
+  assert property (@(posedge clk) disable iff (!core_rst_n) (!clamp || out_enable));
 
 endmodule

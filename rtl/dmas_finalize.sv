@@ -13,6 +13,7 @@ module dmas_finalize (
   input  logic               out_ready,
   output logic signed [15:0] out_value,
   output logic [16:0]        out_tag,
+  output logic               clamp,
   output logic               busy
 );
 
@@ -240,12 +241,22 @@ module dmas_finalize (
   assign round_bit = shifted[0];
   assign sticky = |(difference_4[30:0] & below_round);
 
+  // The bits above the truncated quotient are all ones exactly when those of the difference are from bit
+  // 17 + SHIFT up, which needs no second shifter.
+  logic [49:17] ones_from;
+  logic         upper_ones_5;
+
+  for (genvar k = 17; k <= 49; k++) begin : g_ones_from
+    assign ones_from[k] = &difference_4[49:k];
+  end
+
   always_ff @(posedge clk) begin
     if (valid_4) begin
       in_range_5 <= &shifted[49:16] || ~|shifted[49:16];
       negative_5 <= difference_4[49];
       increment_5 <= round_bit && (sticky || shifted[1]);
       quotient_5 <= shifted[16:1];
+      upper_ones_5 <= ones_from[6'd17 + {1'b0, shift}];
     end
   end
 
@@ -262,6 +273,28 @@ module dmas_finalize (
       value_5 = quotient_5 + 16'(increment_5);
     end
   end
+
+  // CLAMP STROBE
+
+  // A pixel is counted when its rounded quotient lies outside 16 bits. That is so outside the truncated range,
+  // except for a truncated -32,769 that rounds up to exactly -32,768, and inside it for a truncated 32,767 that
+  // rounds up. The saturation above takes the first exception too, with no change of value.
+  logic top_quotient_5;
+  logic rounds_to_minimum_5;
+  logic clamp_6;
+
+  assign top_quotient_5 = quotient_5 == 16'h7fff;
+  assign rounds_to_minimum_5 = negative_5 && upper_ones_5 && top_quotient_5 && increment_5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_6 <= 1'b0;
+    end else begin
+      clamp_6 <= valid_5 && (in_range_5 ? top_quotient_5 && increment_5 : !rounds_to_minimum_5);
+    end
+  end
+
+  assign clamp = clamp_6;
 
   // OUTPUT AND HOLD REGISTERS
 

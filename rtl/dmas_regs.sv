@@ -33,6 +33,7 @@ module dmas_regs (
   output logic [127:0] coefficients,
   output logic         frame_toggle,
   input  logic         done_toggle,
+  input  logic [16:0]  saturated,
   output logic         core_reset_n
 );
 
@@ -43,6 +44,7 @@ module dmas_regs (
   localparam logic [5:0] SHIFT_WORD = 6'h03;
   localparam logic [5:0] STRIP_TILES_WORD = 6'h04;
   localparam logic [5:0] FRAME_TILES_WORD = 6'h05;
+  localparam logic [5:0] SATURATED_WORD = 6'h06;
   localparam logic [2:0] COEFFICIENT_BLOCK = 3'b001;  // words 0x08 to 0x0F
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -146,7 +148,7 @@ module dmas_regs (
       SHIFT_WORD: write_in_range = write_data <= 32'd31;
       STRIP_TILES_WORD: write_in_range = write_data >= 32'd1 && write_data <= 32'd512;
       FRAME_TILES_WORD: write_in_range = write_data >= 32'd1 && write_data <= 32'd512;
-      default: write_mapped = write_word[5:3] == COEFFICIENT_BLOCK;  // STATUS is refused here too
+      default: write_mapped = write_word[5:3] == COEFFICIENT_BLOCK;  // STATUS and SATURATED are refused here too
     endcase
   end
 
@@ -256,6 +258,7 @@ module dmas_regs (
       SHIFT_WORD: read_value = {27'd0, shift};
       STRIP_TILES_WORD: read_value = {22'd0, strip_tiles};
       FRAME_TILES_WORD: read_value = {22'd0, frame_tiles};
+      SATURATED_WORD: read_value = {15'd0, saturated};  // core clock register, sampled as done_toggle is
       default: begin
         read_mapped = s_axil_araddr[7:5] == COEFFICIENT_BLOCK;
         if (read_mapped)

@@ -12,6 +12,8 @@ module dmas_sequencer #(
   input  logic                 frame_toggle,
   output logic                 done_toggle,
   output logic                 frame_start,
+  input  logic                 clamp,
+  output logic [16:0]          saturated,
 
   input  logic [1:0]           half_full,
   output logic                 release_valid,
@@ -82,6 +84,18 @@ module dmas_sequencer #(
   always_ff @(posedge clk)
     if (frame_start)
       last_tile <= 9'(frame_tiles - 10'd1);
+
+  // CLAMPED PIXELS
+
+  // The count sits on the ungated clock, because finalize's clock is stopped from a frame's last pixel until the
+  // next frame's first drain, and the clear at the frame start falls in between.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      saturated <= 17'd0;
+    else if (frame_start)
+      saturated <= 17'd0;
+    else if (clamp)
+      saturated <= saturated + 17'd1;
 
   // WORD POSITION
 

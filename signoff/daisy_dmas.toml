@@ -49,6 +49,18 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# MUTANTS
+# The mutant check simulates the RTL as Yosys reads it, without delays, and
+# the kit's model of the latch-based gating cell then races at some random
+# start states: test=both_resets from a random state gave every pixel of its
+# first tile the TUSER of the next one, with no mutant on, while the RTL as
+# written passed. Release 1.1 shows it too at seed 13 of the seeds 7 to 14,
+# and the count's registers moved seed 7 onto such a state. The wrapper holds
+# no logic but the cell.
+[[mutants.keep]]
+module = "dmas_clock_gate"
+reason = "the kit's model of the latch-based clock gating cell needs its delays, which Yosys drops"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
@@ -57,8 +69,8 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each respo
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
-reason = "no register holds more than 16 bits, so read data bits 31:16 are always 0"
+names = ["s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "no register holds more than 17 bits, so read data bits 31:17 are always 0"
 
 [[allow]]
 what = "unread_input"

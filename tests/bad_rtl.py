@@ -1,7 +1,7 @@
-"""Planted faults in the SATURATED logic of the patched RTL.
+"""Planted faults in the SATURATED logic of the RTL.
 
-Each case copies the patched RTL of build/eco/src (make eco-src), changes one
-thing in the count, its strobe or its register word, builds the patched bench
+Each case copies the RTL, changes one thing in the count, its strobe or its
+register word, builds the bench
 with Verilator and runs the bench runs that test the register. A case passes
 when at least one run fails; a case that every run passes is a hole in the
 tests. The unchanged copy runs first and must pass every run, so that a
@@ -97,7 +97,7 @@ def build_and_run(name, edits, sources, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--sources", default="build/eco/src", help="the patched copy, with rtl/ and tb/")
+    parser.add_argument("--sources", default=".", help="a folder with rtl/ and tb/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--case", action="append", help="run only these cases; 'unchanged' runs a copy without a fault as a case")

@@ -8,12 +8,12 @@ from pathlib import Path
 
 # TIMING CORRELATION
 # The worst setup and hold path of each mode at the slow and fast corners, as
-# the ECO's sign-off run names them, timed again by the flow on the final
+# the sign-off run names them, timed again by the flow on the final
 # layout with sign-off's capacitance scaling, with both slacks side by side.
 CORNERS = {"slow_1p08V_125C": "slow", "fast_1p32V_m40C": "fast"}
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--report", required=True, help="report.json of the ECO's sign-off run")
+parser.add_argument("--report", required=True, help="report.json of the sign-off run")
 parser.add_argument("--odb", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--work", required=True)
@@ -49,7 +49,7 @@ for (mode, corner), paths in sorted(wanted.items()):
                        SDC=f"constraints/daisy_dmas.{mode}.sdc", PINS=pins)
     log = Path(arguments.work) / f"{mode}_{corner}.log"
     with open(log, "w") as stream:
-        status = subprocess.run(arguments.openroad.split() + ["flow/eco_correlation.tcl"], env=environment,
+        status = subprocess.run(arguments.openroad.split() + ["flow/correlation.tcl"], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
     lines = log.read_text().splitlines()
     if status:
