@@ -89,11 +89,13 @@ $(BUILD)/4_pdn.odb: $(STAMPS)/pdn | $(BUILD)/3_floorplan.odb
 pdn: $(BUILD)/4_pdn.odb
 
 # GLOBAL PLACEMENT
-$(STAMPS)/global_place: flow/global_place.tcl flow/kit.tcl $(STAMPS)/pdn FORCE
+PINS_DEF := signoff/release_1_2_pins.def
+
+$(STAMPS)/global_place: flow/global_place.tcl flow/kit.tcl $(PINS_DEF) $(STAMPS)/pdn FORCE
 	$(call stamp)
 
 $(BUILD)/5_1_global_place.odb: $(STAMPS)/global_place | $(BUILD)/4_pdn.odb
-	$(call run,5_1_global_place,INPUT=$(BUILD)/4_pdn.odb OUTPUT=$@ $(OPENROAD) flow/global_place.tcl)
+	$(call run,5_1_global_place,INPUT=$(BUILD)/4_pdn.odb PINS=$(PINS_DEF) BAND_REPORT=$(REPORTS)/register_file_band.txt OUTPUT=$@ $(OPENROAD) flow/global_place.tcl)
 
 global_place: $(BUILD)/5_1_global_place.odb
 

@@ -1,0 +1,33 @@
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser(description="Writes a DEF with only the die and the pins of a layout.")
+parser.add_argument("--def", dest="layout", required=True, help="the final DEF of the released layout")
+parser.add_argument("--release", required=True, help="release name and commit, for the header")
+parser.add_argument("--output", required=True)
+arguments = parser.parse_args()
+
+text = Path(arguments.layout).read_text()
+header = []
+for keyword in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA"):
+    found = re.search(rf"^{keyword} .*;$", text, re.M)
+    if not found:
+        sys.exit(f"no {keyword} line in {arguments.layout}")
+    header.append(found.group(0))
+pins = re.search(r"^PINS (\d+) ;$.*?^END PINS$", text, re.M | re.S)
+if not pins:
+    sys.exit(f"no PINS section in {arguments.layout}")
+count = int(pins.group(1))
+names = re.findall(r"^\s*- (\S+) \+ NET", pins.group(0), re.M)
+if len(names) != count:
+    sys.exit(f"the PINS section says {count} pins and holds {len(names)}")
+
+digest = hashlib.sha256(text.encode()).hexdigest()
+lines = [f"# Written by flow/frozen_pins.py from the final DEF of {arguments.release}, sha256 {digest}.",
+         "# It holds the die and the pins only, as the start of the frozen check of the pins and outline."]
+lines += header + [pins.group(0), "END DESIGN", ""]
+Path(arguments.output).write_text("\n".join(lines))
+print(f"{arguments.output}: die and {count} pins of {arguments.layout}")
