@@ -230,3 +230,14 @@ clean-flow:
 include flow/backend.mk
 include flow/signoff.mk
 include flow/views.mk
+
+# REGISTER FILE BAND
+# Global-routing usage of the band that global placement keeps at a lower
+# density, read from the congestion map of the global-routing database.
+BAND_DB ?= $(BUILD)/8_global_route.odb
+
+.PHONY: band-congestion
+band-congestion:
+	@test -s $(REPORTS)/register_file_band.txt || { echo "FAIL: no $(REPORTS)/register_file_band.txt"; exit 1; }
+	@$(ODB_PYTHON) flow/band_congestion.py --odb $(BAND_DB) \
+	  --band $$(awk '{print $$4, $$5, $$6, $$7}' $(REPORTS)/register_file_band.txt) | tee $(REPORTS)/band_congestion.txt
