@@ -89,7 +89,7 @@ $(BUILD)/4_pdn.odb: $(STAMPS)/pdn | $(BUILD)/3_floorplan.odb
 pdn: $(BUILD)/4_pdn.odb
 
 # GLOBAL PLACEMENT
-PINS_DEF := signoff/release_1_2_pins.def
+PINS_DEF := signoff/release_1_2_floorplan.def
 
 $(STAMPS)/global_place: flow/global_place.tcl flow/kit.tcl $(PINS_DEF) $(STAMPS)/pdn FORCE
 	$(call stamp)

@@ -364,7 +364,8 @@ The core is sized for 54% utilization, counting the macros and the synthesized c
 - The 43 registers that take the delay stream's pins (TDATA, TVALID and the TREADY register) stand in the rows at their west pins and are held there in the same way. Placed freely, they moved towards their lanes, where they were clocked up to 0.5 ns after the mean of the port registers and missed hold from the input. The offsets now cross the channel after the register instead, up to 1.9 mm to the farthest lane.
 - Together the two holds cost 83 mm of wire and 0.17 mW of the workload's power, most of it in the delay-stream offsets, and gained 0.11 ns of setup slack on the bank reads (fifth whole sign-off run).
 - The stream registers, the fill's beat bus and the sequencer sit at the channel's west end and the tree at its centre. The accumulator SRAM lies in the east half of the channel at mid-height with its pins facing south, the accumulator logic under its pins, and finalize and the filter east of it, next to the pixel pins.
-- The register file sits where the south pins enter through the west gap. The clock root stands at the channel's centre, reached by a trunk from the ``clk`` pin in the east gap (Clock tree below).
+- The pins are those of release 1.2, because the chip has routed to them. Global placement reads them from a DEF that holds only the die, rows, SRAM macros and pins of that layout, in place of a pin placement, and sign-off's frozen check holds the ports, pins, pin order and outline to the same DEF.
+- The register file sits where the south pins enter through the west gap. The band from the south bank row to 40 um above the register file's flops, and 40 um to either side of them, is placed at 50% of its sites. It holds the register file, the read multiplexer and the coefficient nets to the filter, which left its Metal2 at about 92% of the global-routing capacity in release 1.1, and release 1.2's change had to route through it. The clock root stands at the channel's centre, reached by a trunk from the ``clk`` pin in the east gap (Clock tree below).
 - The half select, slot, signal index and word strobe fan out from the sequencer to six lanes up to 2 mm apart. They are cloned per lane after global placement, and the clone record lists each clone with its slack before and after.
 
 Four or five lanes do not fit this floorplan at 54% utilization and 1.25:1 (at five lanes the core is about 2,140 um wide against a 2,196 um row), and seven lanes need an eighth macro in the channel. Another lane count needs a floorplan of its own, reviewed before it is taken.

@@ -8,10 +8,10 @@ gds = "build/flow/final.gds"
 
 # PINS AND OUTLINE OF RELEASE 1.2
 # The chip has routed to release 1.2's ports, pins and outline, so the new
-# base keeps them. The start holds the die and the pins of that layout only,
-# written by flow/frozen_pins.py.
+# base keeps them. The start holds the die, rows, SRAM macros and pins of that
+# layout only, written by flow/frozen_floorplan.py.
 [frozen]
-start = "signoff/release_1_2_pins.def"
+start = "signoff/release_1_2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 drops into the chip in place of release 1.2, whose ports, pins and outline the chip's routing meets"
 
