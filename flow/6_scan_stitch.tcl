@@ -36,10 +36,16 @@ proc clock_port {net} {
   }
 }
 
+# Spare cells are tied and join no chain, so every walk below skips them.
 set chain_clocks {clk clk clk clk clk clk clk s_axil_aclk}
 set flops [dict create clk {} s_axil_aclk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $port]} {
     error "scan flop [$inst getName] is clocked from '$port'"
@@ -225,7 +231,17 @@ foreach load $tree_loads {
     incr gates
   }
 }
-set all_gates [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $clock_gate]]
+set all_gates 0
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_gates
+  } else {
+    incr all_gates
+  }
+}
+puts "spare cells skipped: $spare_flops flops, $spare_gates clock gates"
 puts "clock gates with SCE on scan_en: $gates of $all_gates"
 if {$gates != $all_gates} {
   error "[expr {$all_gates - $gates}] clock gates have their test enable off scan_en"

@@ -14,7 +14,7 @@ SCAN_SIM_MODELS := $(STD_MODELS)/sg13g2_stdcell.v $(STD_MODELS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan_stitch cts global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
+.PHONY: scan_stitch cts spares spare-check spare-check-cases global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
 
 # SCAN STITCHING
 # The stamps below hash the database before each stage, so a new detailed
@@ -37,12 +37,24 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD)/7_cts.odb
 
+# SPARE CELLS
+# Spares go into free sites once the clock cells are fixed, so that neither
+# scan stitching nor the tree builder meets them.
+$(STAMPS)/spares: flow/7_1_spares.tcl flow/kit.tcl $(BUILD)/7_cts.odb FORCE
+	$(call stamp)
+
+$(BUILD)/7_1_spares.odb: $(STAMPS)/spares
+	$(call run,7_1_spares,INPUT=$(BUILD)/7_cts.odb REPORT=$(REPORTS)/spare_groups.txt OUTPUT=$@ $(PINNED) flow/7_1_spares.tcl)
+	@grep -E "^(distance to|spare cells:)" $(LOGS)/7_1_spares.log
+
+spares: $(BUILD)/7_1_spares.odb
+
 # GLOBAL ROUTING
-$(STAMPS)/global_route: flow/8_global_route.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/7_cts.odb FORCE
+$(STAMPS)/global_route: flow/8_global_route.tcl flow/clock_tolerance.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/7_1_spares.odb FORCE
 	$(call stamp)
 
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route
-	$(call run,8_global_route,INPUT=$(BUILD)/7_cts.odb SDC=$(FUNC_SDC) REPORTS=$(REPORTS) OUTPUT=$@ $(PINNED) flow/8_global_route.tcl)
+	$(call run,8_global_route,INPUT=$(BUILD)/7_1_spares.odb SDC=$(FUNC_SDC) REPORTS=$(REPORTS) OUTPUT=$@ $(PINNED) flow/8_global_route.tcl)
 	@grep -A8 "Final congestion report" $(LOGS)/8_global_route.log | tail -n 1
 
 global_route: $(BUILD)/8_global_route.odb
@@ -116,7 +128,28 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 
 gds: $(BUILD)/final.gds
 
-route: $(BUILD)/final.gds $(REPORTS)/10_timing.txt
+# SPARES KEPT
+# Every stage after the insertion must keep each spare, its master and its
+# ties, and the gates their dont_touch.
+SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold final
+
+$(REPORTS)/spare_check.txt: $(REPORTS)/spare_groups.txt $(BUILD)/final.odb flow/check_spares.tcl
+	@rm -f $@.new
+	@for stage in $(SPARE_STAGES); do \
+	  INPUT=$(BUILD)/$$stage.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl > $(LOGS)/spare_check_$$stage.log 2>&1; \
+	  status=$$?; grep -E "^(spares|PASS|FAIL)" $(LOGS)/spare_check_$$stage.log | sed "s/^/$$stage: /" >> $@.new; \
+	  [ $$status -eq 0 ] || { tail -n 20 $(LOGS)/spare_check_$$stage.log; cat $@.new; exit 1; }; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+spare-check: $(REPORTS)/spare_check.txt
+
+# A spare lost or its dont_touch dropped must fail the check.
+spare-check-cases: $(BUILD)/final.odb
+	$(call fails,spare_removed,INPUT=$(BUILD)/final.odb OUTPUT=$(CASES)/spare_removed.odb $(PINNED) tests/cases/spare_removed.tcl && INPUT=$(CASES)/spare_removed.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl,FAIL: spare_regs_sdfrbpq_1_0 is missing)
+
+route: $(BUILD)/final.gds $(REPORTS)/10_timing.txt $(REPORTS)/spare_check.txt
 
 # POWER GRID PICTURE
 grid-picture: $(BUILD)/final.gds

@@ -18,6 +18,7 @@ set macro_area 0.0
 set flops 0
 set plain_flops {}
 set latches {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -32,6 +33,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[string match sg13g2_*df* [$master getName]]} {
     incr flops
     if {[$master getName] ne "sg13g2_sdfrbpq_1"} {
@@ -198,7 +203,7 @@ foreach net {VDD VSS} {
 }
 
 # SCAN
-puts "flops $flops, without scan [llength $plain_flops], latches [llength $latches]"
+puts "flops $flops, without scan [llength $plain_flops], latches [llength $latches], spare cells skipped $spares"
 if {[llength $plain_flops] > 0} {
   lappend faults "[llength $plain_flops] flops are not scan flops, such as [lindex $plain_flops 0]"
 }

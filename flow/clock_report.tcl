@@ -63,8 +63,13 @@ proc summary {values} {
 set arrivals [dict create]
 set groups [dict create]
 set slews [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   lassign [clock_source $inst] clock gate
   set pin "[$inst getName]/CLK"
   set time [arrival $pin]
@@ -81,6 +86,7 @@ foreach inst [$block getInsts] {
 
 set failures {}
 puts "CORNER $corner ($source parasitics)"
+puts "spare flops skipped, clocked by a tie: $spare_flops"
 puts ""
 puts "REGISTER CLOCK INSERTION (ns)"
 puts [format "%-28s %6s %8s %8s %8s %8s" clock registers min mean max skew]

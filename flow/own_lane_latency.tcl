@@ -123,9 +123,14 @@ proc lane_of {node} {
 set broadcast {}
 set sinks {}
 set lanes {}
+set spares 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set what $master_kind([[$inst getMaster] getName])
+  if {[string match spare_* $name]} {
+    incr spares
+    continue
+  }
   if {$what eq "flop" && [regexp $broadcast_pattern $name]} {
     lappend broadcast $name
   } elseif {$what eq "flop" && [regexp $sink_pattern $name]} {
@@ -145,6 +150,7 @@ if {[llength $lanes] == 0} {
   lappend faults "no bank macro matches $lane_pattern"
 }
 puts "[llength $broadcast] E0 broadcast registers, [dict size $sinks] pixel sum registers, banks of lanes [join $lanes {, }]"
+puts "spare cells skipped: $spares"
 
 # PATHS BY LANE
 # Every node is visited once at each depth at which it is reached, and the

@@ -135,15 +135,20 @@ proc unit_of {name} {
   return top
 }
 set units [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
   set power [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]]
   set clock [lindex [get_property [get_pins $name/CLK] activity] 0]
   set data [lindex [get_property [get_pins $name/Q] activity] 0]
   dict lappend units [unit_of $name] [list [lindex $power 3] $clock $data]
 }
-puts $report "registers by unit, typical corner"
+puts $report "registers by unit, typical corner, $spare_flops spare flops left out"
 puts $report [format "%-14s %6s %10s %14s %14s" unit flops "total mW" "clocked edges" "new values"]
 set total 0.0
 foreach unit [lsort -dictionary [dict keys $units]] {
@@ -181,9 +186,15 @@ proc is_path_cell {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
+# Spare delay cells are tied and drive nothing.
 set hold_classes [dict create]
+set spare_delays 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_delays
+    continue
+  }
 
   # Launch: back through buffers and delay cells
   set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -240,7 +251,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $::env(REPORT) a]
 puts $report ""
-puts $report "hold delay cells by path"
+puts $report "hold delay cells by path, $spare_delays spare delay cells left out"
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $hold_classes] {
   puts $report [format "%6d  %s" $count $class]
 }
@@ -261,7 +272,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
-  if {[dict exists $clock_cells [$inst getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    set kind "spares and their ties"
+  } elseif {[dict exists $clock_cells [$inst getName]]} {
     set kind "clock network"
   } elseif {[string match sg13g2_*df* $name]} {
     set kind flops
