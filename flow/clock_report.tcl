@@ -66,7 +66,9 @@ set slews [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
+  # A spare flop counts once its clock pin has left its tie
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
     incr spare_flops
     continue
   }
