@@ -14,7 +14,7 @@ SCAN_SIM_MODELS := $(STD_MODELS)/sg13g2_stdcell.v $(STD_MODELS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan_stitch cts spares spare-check spare-check-cases global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
+.PHONY: scan_stitch cts spares spare-check spare-check-cases spare-trial global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
 
 # SCAN STITCHING
 # The stamps below hash the database before each stage, so a new detailed
@@ -150,6 +150,23 @@ spare-check-cases: $(BUILD)/final.odb
 	$(call fails,spare_removed,INPUT=$(BUILD)/final.odb OUTPUT=$(CASES)/spare_removed.odb $(PINNED) tests/cases/spare_removed.tcl && INPUT=$(CASES)/spare_removed.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl,FAIL: spare_regs_sdfrbpq_1_0 is missing)
 
 route: $(BUILD)/final.gds $(REPORTS)/10_timing.txt $(REPORTS)/spare_check.txt
+
+# SPARE TRIAL
+# A scratch change outside make signoff: one spare flop of the final layout is
+# connected by metal alone, routed, filled and streamed in a build folder of
+# its own, then judged by its own sign-off configuration with the base's cells
+# held, and by the clock report.
+TRIAL := build/trial
+TRIAL_SPARE ?= spare_regs_sdfrbpq_1_0
+
+spare-trial: $(BUILD)/final.gds
+	$(call run,spare_trial,INPUT=$(BUILD)/final.odb SPARE=$(TRIAL_SPARE) ORDER=$(REPORTS)/scan_order.txt REPORTS=$(TRIAL)/reports ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$(TRIAL)/routed.odb $(ROUTER) flow/spare_trial.tcl,$(TRIAL))
+	@grep -E "^(clock|reset|chain [0-9]+|scan enable|nets rerouted):" $(TRIAL)/logs/spare_trial.log
+	$(call run,spare_trial_fill,INPUT=$(TRIAL)/routed.odb OUTPUT=$(TRIAL)/final.odb DEF=$(TRIAL)/final.def NETLIST=$(TRIAL)/final.v SPEF=$(TRIAL)/final.spef VIAS=$(TRIAL)/reports/10_vias.txt $(PINNED) flow/10_fill.tcl,$(TRIAL))
+	$(call run,spare_trial_gds,DEF=$(TRIAL)/final.def GDS=$(TRIAL)/final.gds VIAS=$(TRIAL)/reports/10_vias.txt PICTURE=$(TRIAL)/reports/layout.png $(KLAYOUT) -r flow/11_gds.py,$(TRIAL))
+	@status=0; signoff run signoff/spare_trial.toml --only frozen,antenna --out build/signoff_trial || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(TRIAL)/final.odb CLOCK_SPEF=$(TRIAL)/final.spef CHECK_BUILD=$(TRIAL) || status=1; \
+	exit $$status
 
 # POWER GRID PICTURE
 grid-picture: $(BUILD)/final.gds
