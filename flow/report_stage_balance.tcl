@@ -43,12 +43,12 @@ set stages {
 # Registers by lane and stage, from the names in the database
 set faults {}
 set lanes {}
-set spare_flops 0
+set spare_registers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   if {[string match spare_* $name]} {
-    incr spare_flops
+    incr spare_registers
     continue
   }
   if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(.*)$} $name -> lane local]} {
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -integer -unique $lanes]
-puts "spare flops skipped: $spare_flops"
+puts "spare flops and clock gates skipped: $spare_registers"
 if {[llength $lanes] == 0} {
   error "no lane registers named g_lane\[N\].u_lane.*"
 }
