@@ -22,6 +22,28 @@ set_dont_use [get_lib_cells $dont_use]
 unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# SPARE CELLS
+# Spare cells carry the spare_ prefix and are on no clock net, since a spare
+# flop's clock pin and a spare gate's inputs are tied and the gate's output is
+# open. Every walk below over registers, clock gates or clock pins leaves them
+# out and prints how many it left out, so that the stage also runs on a
+# database that holds them.
+set spares_skipped [dict create]
+proc spare {inst walk} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  dict set ::spares_skipped $walk [$inst getName] 1
+  return 1
+}
+proc report_spares {walk} {
+  set count 0
+  if {[dict exists $::spares_skipped $walk]} {
+    set count [dict size [dict get $::spares_skipped $walk]]
+  }
+  puts "$walk: spare cells skipped: $count"
+}
+
 # SRAM CLOCKS
 # Every SRAM clock pin is taken off its gated clock before the tree is built and
 # joined to the register tree afterwards. On a macro branch of its own it came
@@ -29,7 +51,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # margin and broke the write port's 0.9 ns hold time after routing.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || [spare $inst "sram clocks"]} continue
   foreach pin {A_CLK B_CLK} {
     set clock_pin [$inst findITerm $pin]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
@@ -37,6 +59,7 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
   }
 }
+report_spares "sram clocks"
 
 # LEAF GATE SPLIT
 # Synthesis gives one gate to each enable, and several enables serve registers
@@ -71,12 +94,12 @@ set gate_master [[ord::get_db] findMaster $clock_gate]
 set split_gates 0
 set gate_copies 0
 foreach gate [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $clock_gate ? [$inst getName] : [continue]}}]] {
-  if {[string match u_gate_* $gate]} continue
   set inst [$block findInst $gate]
+  if {[string match u_gate_* $gate] || [spare $inst "leaf gate split"]} continue
   set output [[$inst findITerm GCLK] getNet]
   set sinks {}
   foreach load [$output getITerms] {
-    if {[$load isOutputSignal]} continue
+    if {[$load isOutputSignal] || [spare [$load getInst] "leaf gate split"]} continue
     lassign [[$load getInst] getLocation] x y
     lappend sinks [list $load [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
   }
@@ -111,6 +134,7 @@ foreach gate [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getM
   }
 }
 puts "leaf gates split: $split_gates, copies added: $gate_copies"
+report_spares "leaf gate split"
 
 # CLOCK ROOT
 # The clock root stands at the channel's centre, west of the accumulator SRAM,
@@ -149,10 +173,11 @@ set ungated_net [place_buffer clock_root_ungated $root_x [expr {$root_y - 3.78 *
 foreach load [$clock_net getITerms] {
   if {[$load isOutputSignal]} continue
   set inst [$load getInst]
-  if {[lsearch -exact $root_gates $inst] >= 0 || [$inst getName] eq "clock_root_ungated"} continue
+  if {[lsearch -exact $root_gates $inst] >= 0 || [$inst getName] eq "clock_root_ungated" || [spare $inst "clock root"]} continue
   $load disconnect
   $load connect $ungated_net
 }
+report_spares "clock root"
 
 # REGIONAL TAPS
 # Below each root gate, and below the ungated root, the loads are split into
@@ -166,7 +191,7 @@ foreach gate $root_gates {
   lassign [$gate getLocation] x y
   set driver [place_buffer clock_root_[string map {u_gate_ {} .u_cell {}} [$gate getName]] [expr {$x + 5 * $dbu}] $y $gated]
   foreach load [$gated getITerms] {
-    if {[$load isOutputSignal] || [[$load getInst] getName] eq [[[$driver getFirstOutput] getInst] getName]} continue
+    if {[$load isOutputSignal] || [[$load getInst] getName] eq [[[$driver getFirstOutput] getInst] getName] || [spare [$load getInst] "regional taps"]} continue
     $load disconnect
     $load connect $driver
   }
@@ -177,7 +202,7 @@ set distributions {}
 foreach source $sources {
   set sinks {}
   foreach load [$source getITerms] {
-    if {[$load isOutputSignal]} continue
+    if {[$load isOutputSignal] || [spare [$load getInst] "regional taps"]} continue
     lassign [[$load getInst] getLocation] x y
     lappend sinks [list $load [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
   }
@@ -196,6 +221,7 @@ foreach source $sources {
   }
   lappend distributions [list $source $taps]
 }
+report_spares "regional taps"
 
 # DISTRIBUTION
 # Each source reaches its taps through a tree built by halving the taps along
@@ -239,7 +265,7 @@ proc build_tree {net} {
   set sinks {}
   set cells {}
   foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} continue
+    if {[$load isOutputSignal] || [spare [$load getInst] "clock tree"]} continue
     set box [$load getBBox]
     set point [list $load [expr {([$box xMin] + [$box xMax]) / 2 / $dbu_um}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu_um}]]
     set master [[$load getInst] getMaster]
@@ -304,7 +330,7 @@ proc split_loads {loads} {
 set tree_buffers 0
 set tree_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate || [lsearch -exact $root_gates $inst] >= 0} continue
+  if {[[$inst getMaster] getName] ne $clock_gate || [lsearch -exact $root_gates $inst] >= 0 || [spare $inst "clock tree"]} continue
   lappend tree_nets [[$inst findITerm GCLK] getNet]
 }
 foreach name $tap_nets {
@@ -315,6 +341,7 @@ foreach net $tree_nets {
   build_tree $net
 }
 puts "clock tree buffers: $tree_buffers"
+report_spares "clock tree"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -373,7 +400,7 @@ proc port_registers {sram port} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach load [$net getITerms] {
-          if {[$load isOutputSignal]} continue
+          if {[$load isOutputSignal] || [spare [$load getInst] "sram port registers"]} continue
           set inst [$load getInst]
           set master [[$inst getMaster] getName]
           if {[string match sg13g2_buf_* $master]} {
@@ -388,6 +415,7 @@ proc port_registers {sram port} {
       while {$driver ne "NULL"} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        if {[spare $inst "sram port registers"]} break
         if {[string match sg13g2_*df* $master]} {
           lappend found $inst
           break
@@ -462,6 +490,7 @@ foreach entry $sram_clocks {
   $clock_pin connect [lindex $common end]
   lappend taps [list "$name/$pin" $clock_pin $common $registers]
 }
+report_spares "sram port registers"
 
 # A tap whose wire to the SRAM leaves the pin less than 50 ps ahead of its
 # registers at either corner moves one level up the tree.
@@ -504,7 +533,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
   set loads {}
   foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} continue
+    if {[$load isOutputSignal] || [spare [$load getInst] "clock fanout"]} continue
     set box [$load getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -522,16 +551,18 @@ foreach net [$block getNets] {
   }
 }
 puts "clock fanout buffers: $fanout_buffers"
+report_spares "clock fanout"
 detailed_placement
 estimate_parasitics -placement
 
 # SKEW BALANCE
-# Every register of clk is brought up to the latest one. Delay buffers go in
-# top-down, at the input of the highest clock cell whose registers all have
-# at least one buffer delay to spare, so a branch that is early as a whole
-# takes its delay once. Arrivals are the slow corner's. The delay cell is the
-# smallest buffer that drives a clock cell cleanly: with sg13g2_buf_4 the
-# padding took 2.7 mW at the typical corner, with sg13g2_buf_2 1.9 mW.
+# Every register of each clock is brought up to the latest one of its clock,
+# from that clock's own port. Delay buffers go in top-down, at the input of
+# the highest clock cell whose registers all have at least one buffer delay to
+# spare, so a branch that is early as a whole takes its delay once. Arrivals
+# are the slow corner's. The delay cell is the smallest buffer that drives a
+# clock cell cleanly: with sg13g2_buf_4 the padding took 2.7 mW at the typical
+# corner, with sg13g2_buf_2 1.9 mW.
 set delay_cell sg13g2_buf_2
 set step 0.13
 set balance_count 0
@@ -546,8 +577,8 @@ proc balance_node {inst added} {
   global latest step delay_cell balance_count target inserted
   set name [$inst getName]
   if {![dict exists $latest $name]} return
-  set spare [expr {$target - [dict get $latest $name] - $added}]
-  set count [expr {int(floor($spare / $step))}]
+  set room [expr {$target - [dict get $latest $name] - $added}]
+  set count [expr {int(floor($room / $step))}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/[[[clock_cell_input $inst] getMTerm] getName]] \
       -buffer_name clock_delay_[incr balance_count]
@@ -559,54 +590,83 @@ proc balance_node {inst added} {
   foreach load [[$output getNet] getITerms] {
     if {[$load isOutputSignal]} continue
     set child [$load getInst]
-    if {[[$child getMaster] isBlock] || [string match sg13g2_*df* [[$child getMaster] getName]]} continue
+    if {[[$child getMaster] isBlock] || [string match sg13g2_*df* [[$child getMaster] getName]] || [spare $child "skew balance"]} continue
     balance_node $child $added
   }
 }
-for {set round 0} {$round < 5} {incr round} {
-  estimate_parasitics -placement
-  set latest [dict create]
-  set target 0.0
-  set earliest 1e9
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-    set path [clock_path $inst]
-    if {[[lindex [[lindex $path 0] getBTerms] 0] getName] ne "clk"} continue
-    set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    set target [expr {max($target, $time)}]
-    set earliest [expr {min($earliest, $time)}]
-    foreach net [lrange $path 1 end] {
-      set driver [[[$net getFirstOutput] getInst] getName]
-      if {![dict exists $latest $driver] || [dict get $latest $driver] < $time} {
-        dict set latest $driver $time
+
+# Each round's buffers are legalized before the next round measures. In
+# release 1.1 the balance measured them where insert_buffer leaves them,
+# overlapping and with no wire between the links of a chain, and the spread of
+# 0.139 ns that it reached grew to 0.291 ns in the legalization after it.
+proc balance_skew {label rounds} {
+  global block latest target inserted
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    set targets [dict create clk 0.0 s_axil_aclk 0.0]
+    set earliest [dict create clk 1e9 s_axil_aclk 1e9]
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [spare $inst "skew balance"]} continue
+      set path [clock_path $inst]
+      set port [[lindex [[lindex $path 0] getBTerms] 0] getName]
+      if {![dict exists $targets $port]} continue
+      set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      dict set targets $port [expr {max([dict get $targets $port], $time)}]
+      dict set earliest $port [expr {min([dict get $earliest $port], $time)}]
+      foreach net [lrange $path 1 end] {
+        set driver [[[$net getFirstOutput] getInst] getName]
+        if {![dict exists $latest $driver] || [dict get $latest $driver] < $time} {
+          dict set latest $driver $time
+        }
       }
     }
-  }
-  set inserted 0
-  foreach load [[[$block findBTerm clk] getNet] getITerms] {
-    if {![$load isOutputSignal]} {
-      balance_node [$load getInst] 0.0
+    set inserted 0
+    dict for {port target} $targets {
+      foreach load [[[$block findBTerm $port] getNet] getITerms] {
+        if {![$load isOutputSignal] && ![spare [$load getInst] "skew balance"]} {
+          balance_node [$load getInst] 0.0
+        }
+      }
     }
+    puts [format "skew balance %s round %d: clk registers %.3f to %.3f ns, s_axil_aclk registers %.3f to %.3f ns, %d buffers" \
+      $label $round [dict get $earliest clk] [dict get $targets clk] [dict get $earliest s_axil_aclk] [dict get $targets s_axil_aclk] $inserted]
+    if {!$inserted} break
+    detailed_placement
   }
-  puts [format "skew balance round %d: clk registers %.3f to %.3f ns, %d buffers" $round $earliest $target $inserted]
-  if {!$inserted} break
+  report_spares "skew balance"
 }
 
 # GROUP ARRIVALS
-estimate_parasitics -placement
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  set path [clock_path $inst]
-  if {[[lindex [[lindex $path 0] getBTerms] 0] getName] ne "clk"} continue
-  dict lappend groups [root_gate $path] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
-dict for {group times} $groups {
-  if {[string match u_gate_* $group] || $group eq "ungated"} {
-    puts [format "clk group %-24s %5d registers, arrival %.3f to %.3f ns" $group [llength $times] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+# Late arrivals at the slow corner, by clock and by the gate nearest the port.
+proc report_groups {label} {
+  global block
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [spare $inst "group arrivals"]} continue
+    set path [clock_path $inst]
+    set port [[lindex [[lindex $path 0] getBTerms] 0] getName]
+    set gate [root_gate $path]
+    if {![string match u_gate_* $gate] && $gate ne "ungated"} {
+      set gate "leaf gates"
+    }
+    set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict lappend groups [list $port all] $time
+    dict lappend groups [list $port [string map {.u_cell {}} $gate]] $time
   }
+  foreach key [lsort [dict keys $groups]] {
+    set times [dict get $groups $key]
+    set minimum [tcl::mathfunc::min {*}$times]
+    set maximum [tcl::mathfunc::max {*}$times]
+    puts [format "%s arrivals %-12s %-14s %5d registers, %.3f mean %.3f to %.3f ns, spread %.3f" $label {*}$key \
+      [llength $times] [mean $times] $minimum $maximum [expr {$maximum - $minimum}]]
+  }
+  report_spares "group arrivals"
 }
+
+balance_skew tree 8
+report_groups "after balance"
 
 # REGISTER CLOCK INSERTION
 # s_axil_aclk reaches far fewer registers than clk, so its tree is short. A
@@ -671,24 +731,46 @@ detailed_placement
 # stacked clock buffers whose flip changes no length came out mirrored
 # differently from one run to the next. FIRM cells are neither mirrored nor
 # moved by the later stages.
-set clock_cells 0
-set pending [lmap port {clk s_axil_aclk} {[$block findBTerm $port] getNet}]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} continue
-    set inst [$load getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} continue
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
-    $inst setPlacementStatus FIRM
-    incr clock_cells
-    lappend pending [$output getNet]
+proc fix_clock_cells {} {
+  global block
+  set fixed 0
+  set pending [lmap port {clk s_axil_aclk} {[$block findBTerm $port] getNet}]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [spare $inst "clock cells fixed"]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      lappend pending [$output getNet]
+    }
   }
+  puts "clock cells fixed: $fixed of [dict size $seen]"
+  report_spares "clock cells fixed"
 }
-puts "clock cells fixed: $clock_cells"
+fix_clock_cells
+
+# SKEW BALANCE AFTER REPAIR
+# The tree is measured again after the last legalization, with its cells
+# fixed, and any register that the hold cells' legalization left early is
+# padded. Setup and hold are then repaired once more for the registers that
+# this delays, and only new cells move in the legalization after that.
+report_groups "after repair"
+balance_skew repair 4
+fix_clock_cells
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+report_groups "end of stage"
 optimize_mirroring
 check_placement -verbose
 
