@@ -24,3 +24,4 @@ first complete ECO layout: make eco and signoff run --record on the ECO configur
 ECO attempt 11: copied gate clocked from the base's leaf-gate level,e1823d4,ECO routing and timing round (hold -0.003 ns at 10 endpoints; reroute of 23 nets stopped at 19 violations),+1.131,0,-0.003,,19,,eco_saturation.rst
 release 1.2 layout: make signoff RECORD=1 and a second build from two clean checkouts (same ECO final DEF and hand-off set),0b5e41c,GDS and full sign-off of the base and the ECO (SIGNOFF PASS both),+1.126,0,+0.062,,0,565919,eco_saturation.rst signoff.csv
 release 1.2: make signoff RELEASE=1 from a clean checkout,2fcba28,GDS and full sign-off of the base and the ECO with --release (SIGNOFF PASS both with record),+1.126,0,+0.062,,0,565919,release_1_2.rst
+tree stage balance of both clocks from their own ports and legalized each round (make route on the scan stitching database of b85036d),6956c02,GDS and sign-off timing (setup fails on a fanout buffer of u_sequencer.word_slot[0] in the base too; clk register skew 0.352 ns),-1.052,-5.688,+0.063,0,0,560624,tree_balance.rst
