@@ -93,7 +93,7 @@ Routing still adds 0.22 ns to the ``clk`` skew. On the final layout of 6956c02 a
 
 We also tried buffering the long clock wires every 175 um in place of 350 um, to shorten those nets. ``repair_clock_nets`` then put in 201 buffers on 51 nets, the latest ``clk`` register came to 7.171 ns, and the stage ended at a spread of 0.503 ns. We dropped it at the tree stage.
 
-The ``s_axil_aclk`` root chain is sized on the same estimates, so ``clk``'s mean comes out about 0.12 ns further ahead than ``s_axil_aclk``'s after routing. The difference is +0.230 ns against the limit of 0.3 ns.
+The ``s_axil_aclk`` root chain is sized on the same estimates, so ``clk``'s mean comes out about 0.12 ns further ahead than ``s_axil_aclk``'s after routing. The difference is +0.230 ns against the limit of 0.3 ns. A build that rounds the chain length down in place of to the nearest (18 buffers in place of 19, the ``clk`` tree unchanged at the tree stage) gave +0.112 ns, fast hold between the clocks of 0.223 and 0.434 ns, and a ``clk`` register skew of 0.370 ns at the slow corner, 0.018 ns more from routing alone. We kept rounding to the nearest. The two builds show how far routing alone moves the skew.
 
 Both final layouts fail sign-off's func slow setup (-1.136 ns for b85036d, -1.052 ns for 6956c02) and its capacitance and slew items. The path runs from ``u_sequencer.word_slot[0]_reg`` through a ``sg13g2_buf_1`` fanout buffer that drives 518 fF (``fanout13580``, 2.47 ns), so the clock tree plays no part in it.
 
