@@ -2,19 +2,13 @@ source [file dirname [info script]]/kit.tcl
 set_thread_count 4
 
 # One corner and one mode a session, as sign-off times them.
-set corner $::env(CORNER)
-set corner_libs [dict create \
-  slow [list $cell_lib $macro_libs] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs]]]
+set timing_corner $::env(CORNER)
+set timing_spef $::env(SPEF)
+set timing_sdc $::env(SDC)
+set timing_work $::env(WORK)
+set timing_repair 0
 read_db $::env(INPUT)
-lassign [dict get $corner_libs $corner] corner_cell_lib corner_macro_libs
-read_liberty $corner_cell_lib
-foreach lib $corner_macro_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+source [file dirname [info script]]/corner_timing.tcl
 
 set report $::env(REPORT)
 report_worst_slack -max > $report

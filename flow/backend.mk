@@ -70,21 +70,25 @@ $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route
 detail_route: $(BUILD)/9_detail_route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
-$(STAMPS)/repair: flow/9_1_repair.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
+# Each session after routing reads its corner's scaled copy of the SPEF from
+# $(SCALED).
+SCALED := $(BUILD)/scaled
+
+$(STAMPS)/repair: flow/9_1_repair.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_1_repair.odb: $(STAMPS)/repair
-	$(call run,9_1_repair,INPUT=$(BUILD)/9_detail_route.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_detail_route.spef REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_1_repair.spef $(ROUTER) flow/9_1_repair.tcl)
+	$(call run,9_1_repair,INPUT=$(BUILD)/9_detail_route.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_detail_route.spef WORK=$(SCALED) REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_1_repair.spef $(ROUTER) flow/9_1_repair.tcl)
 	@grep -E "^worst slack|nets rerouted|antenna repair rounds|Number of violations" $(LOGS)/9_1_repair.log | tail -n 6
 
 repair: $(BUILD)/9_1_repair.odb
 
 # HOLD AT THE FAST CORNER ALONE
-$(STAMPS)/hold: flow/9_2_hold.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
+$(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_2_hold.odb: $(STAMPS)/hold
-	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/9_2_hold.tcl)
+	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef WORK=$(SCALED) REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/9_2_hold.tcl)
 	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_2_hold.log
 
 hold: $(BUILD)/9_2_hold.odb
@@ -100,14 +104,14 @@ fill: $(BUILD)/final.odb
 
 # FINAL TIMING
 # Each mode and corner is timed in a session of its own.
-$(STAMPS)/final_timing: flow/10_timing.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.odb FORCE
+$(STAMPS)/final_timing: flow/10_timing.tcl flow/corner_timing.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.odb FORCE
 	$(call stamp)
 
 $(REPORTS)/10_timing.txt: $(STAMPS)/final_timing
 	@rm -f $@.new
 	@for mode in func shift; do for corner in slow fast; do \
 	  name=10_timing_$${mode}_$${corner}; \
-	  INPUT=$(BUILD)/final.odb SDC=constraints/$(DESIGN).$$mode.sdc SPEF=$(BUILD)/final.spef CORNER=$$corner \
+	  INPUT=$(BUILD)/final.odb SDC=constraints/$(DESIGN).$$mode.sdc SPEF=$(BUILD)/final.spef CORNER=$$corner WORK=$(SCALED) \
 	    REPORT=$(REPORTS)/$$name.txt $(PINNED) flow/10_timing.tcl > $(LOGS)/$$name.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/$$name.log; echo "$$name failed"; exit 1; }; \
 	  ! grep -m 5 -E "$(SPEF_MISREAD)" $(LOGS)/$$name.log || { echo "$$name: the SPEF was not read whole"; exit 1; }; \

@@ -1,51 +1,49 @@
 source [file dirname [info script]]/kit.tcl
 set_thread_count 4
 
-# One mode and one corner a session, as sign-off times them, on the final
-# extraction scaled as sign-off scales it.
-set corner $::env(CORNER)
-set corner_libs [dict create \
-  slow [list $cell_lib $macro_libs 1.12] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs] 0.88]]
-lassign [dict get $corner_libs $corner] corner_cell_lib corner_macro_libs scale
+# The repair stages' session: one corner, the scaled extraction, then the SDC.
+# Their clock tolerance and free scan controls are left out, since sign-off
+# times the SDC alone.
 read_db $::env(INPUT)
-read_liberty $corner_cell_lib
-foreach lib $corner_macro_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
+set timing_corner $::env(CORNER)
+set timing_spef $::env(SPEF)
+set timing_sdc $::env(SDC)
+set timing_work $::env(WORK)
+set timing_repair 0
+source [file dirname [info script]]/corner_timing.tcl
+set delay [expr {$::env(CHECK) eq "setup" ? "max" : "min"}]
 
-# The extraction is read ahead of the SDC, since the SDC's port delays refer
-# to the register nearest the clock's mean arrival, which the SDC finds when
-# it is read. Read after it, the flow took another reference register than
-# sign-off and read 0.0956 ns of hold at u_fir.hold_valid_reg/D, a path from
-# m_axis_pixel_tready, where sign-off read 0.0624 ns.
-set stream [open $::env(SPEF)]
-set text [read $stream]
-close $stream
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-  error "no *C_UNIT 1 PF line in $::env(SPEF)"
+# NAMED PATHS
+# Brackets in an instance name are escaped, those of a bus pin are not.
+proc named_object {kind name} {
+  switch $kind {
+    port {
+      return [get_ports $name]
+    }
+    cell {
+      return [get_cells [string map {[ \\[ ] \\]} $name]]
+    }
+    pin {
+      set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+      set terminal [string range $name [expr {[string last / $name] + 1}] end]
+      return [get_pins [string map {[ \\[ ] \\]} $instance]/$terminal]
+    }
+  }
 }
-set scaled $::env(WORK)/final_$corner.spef
-set stream [open $scaled w]
-puts -nonewline $stream $text
+
+set stream [open $::env(PATHS)]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign [split $line \t] start_kind start end_kind end
+  set path [lindex [find_timing_paths -path_delay $delay -from [named_object $start_kind $start] \
+    -to [named_object $end_kind $end]] 0]
+  if {$path eq ""} {
+    error "no $::env(CHECK) path from $start to $end"
+  }
+  puts [format "named\t%s\t%s\t%.4f" $start $end [get_property $path slack]]
+}
 close $stream
-read_spef $scaled
-read_sdc $::env(SDC)
 
 # WORST PATHS
-# The worst endpoints of each kind, and the endpoints that sign-off named.
-foreach {kind delay} {setup max hold min} {
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-    set pin [get_full_name [get_property $path endpoint]]
-    puts [format "worst %s %s %.4f" $kind $pin [get_property $path slack]]
-  }
-}
-foreach {kind pin} $::env(PINS) {
-  set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set path [lindex [find_timing_paths -path_delay $delay -to [get_pins $pin]] 0]
-  if {$path eq ""} {
-    error "no $kind path to $pin"
-  }
-  puts [format "named %s %s %.4f" $kind $pin [get_property $path slack]]
+foreach path [find_timing_paths -path_delay $delay -group_path_count 8 -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "worst\t%s\t%.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }

@@ -94,6 +94,9 @@ def main():
          [r"^spread", r"^FAIL:"]),
         ("clock-report", "clock_report", [f"CLOCK_DB={arguments.final_odb}", f"CLOCK_SPEF={arguments.final_spef}"],
          [r"^(PASS|FAIL)"]),
+        ("correlation", "correlation",
+         [f"CORRELATION_DB={arguments.final_odb}", f"CORRELATION_SPEF={arguments.final_spef}"],
+         [r"^largest difference", r"^FAIL:"]),
         ("floorplan-check", "floorplan", [f"FLOORPLAN_DB={arguments.final_odb}"], [r"^FAIL:", r"^flops"]),
         ("handoff", "handoff", [f"HANDOFF_BUILD={build}"], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
         # The 512-tile frame runs on the RTL, since its streams come from files

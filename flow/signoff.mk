@@ -97,13 +97,22 @@ signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
 # PLANTED FAULTS
 # Ten copies of the RTL, each with one fault in the SATURATED logic, must each
 # fail a bench run that tests the register (tests/bad_rtl.py).
-.PHONY: bad-rtl correlation
+.PHONY: bad-rtl correlation correlation-cases
 bad-rtl:
 	taskset -c $(FLOW_CPUS) python3 tests/bad_rtl.py --work $(BUILD)/bad_rtl --jobs 3
 
 # TIMING CORRELATION
-# The worst paths of the sign-off run, timed again by the flow on the final
-# layout with sign-off's capacitance scaling.
+# Sign-off's worst paths, read from the reports of the run in SIGNOFF_RUN and
+# timed again in the repair stages' own session on the final layout.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+CORRELATION_DB ?= $(FINAL_ODB)
+CORRELATION_SPEF ?= $(BUILD)/final.spef
+CORRELATION = python3 flow/correlation.py --odb $(CORRELATION_DB) --spef $(CORRELATION_SPEF) \
+  --sdc "constraints/$(DESIGN).{mode}.sdc" --openroad "$(PINNED)"
+
 correlation:
-	@python3 flow/correlation.py --report build/signoff/$(DESIGN)/report.json --odb $(FINAL_ODB) \
-	  --spef $(BUILD)/final.spef --work $(BUILD)/correlation --output $(REPORTS)/correlation.txt --openroad "$(PINNED)"
+	@$(CORRELATION) --signoff $(SIGNOFF_RUN) --work $(BUILD)/correlation --output $(REPORTS)/correlation.txt
+
+correlation-cases:
+	$(call fails,correlation_worst_slack,python3 tests/cases/correlation_worst_slack.py $(SIGNOFF_RUN) $(CASES)/correlation_worst_slack && $(CORRELATION) --signoff $(CASES)/correlation_worst_slack --work $(CASES)/correlation_worst_slack/work --output $(CASES)/correlation_worst_slack.txt,1 of 32 paths differ by more than 50 ps)
+	$(call fails,correlation_empty_hold,python3 tests/cases/correlation_empty_hold.py $(SIGNOFF_RUN) $(CASES)/correlation_empty_hold && $(CORRELATION) --signoff $(CASES)/correlation_empty_hold --work $(CASES)/correlation_empty_hold/work --output $(CASES)/correlation_empty_hold.txt,hold.rpt: 0 paths)

@@ -1,0 +1,46 @@
+# ONE CORNER
+# Sign-off times one corner a session on an extraction with every capacitance
+# scaled by 1.12 at the slow corner and by 0.88 at the fast one. The flow's
+# SPEF gets the same scaling through its capacitance unit. The caller sets
+# timing_corner, timing_spef, timing_sdc, timing_work and timing_repair.
+set corner_views [dict create \
+  slow [list $cell_lib $macro_libs 1.12] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs] 0.88]]
+lassign [dict get $corner_views $timing_corner] corner_cell_lib corner_macro_libs corner_scale
+read_liberty $corner_cell_lib
+foreach lib $corner_macro_libs {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+
+# NEW WIRES
+# A repair session estimates every net from placement before it reads the
+# extraction, which then replaces the estimate on every net that it holds.
+# Without the estimate a net that a repair makes has no wire at all, and the
+# net that it splits keeps its old load: repair_design put a sg13g2_buf_1 on
+# a lane broadcast net that it timed at 0.02 pF, and sign-off read 0.57 pF
+# and -1.14 ns of setup behind it.
+if {$timing_repair} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# SCALED EXTRACTION
+set stream [open $timing_spef]
+set text [read $stream]
+close $stream
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $corner_scale PF" text]} {
+  error "no *C_UNIT 1 PF line in $timing_spef"
+}
+file mkdir $timing_work
+set scaled_spef $timing_work/[file rootname [file tail $timing_spef]]_$timing_corner.spef
+set stream [open $scaled_spef w]
+puts -nonewline $stream $text
+close $stream
+unset text
+read_spef $scaled_spef
+
+# CONSTRAINTS
+# The SDC is read after the extraction, since its port delays refer to the
+# register nearest each clock's mean arrival, which it finds when it is read.
+read_sdc $timing_sdc
