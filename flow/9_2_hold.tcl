@@ -26,19 +26,16 @@ report_worst_slack -min -digits 3
 
 # REPAIR
 # Hold is repaired to 0.08 ns, the 0.05 ns that sign-off holds it to plus
-# 0.03 ns for the rerouting of the repaired nets. This session agrees with
-# sign-off to 0.1 ps on the same wires, but a net that a hold cell splits
-# keeps its whole extracted load here, so its driver reads slower than it
-# will be. That is the likely cause why four scan hops into u_fill, repaired
-# to 0.08 ns, read 0.027 to 0.046 ns at sign-off.
-# Only endpoints under the margin are touched. The electrical limits are left
-# to the routed repair: repaired here as well, the fanout repair counted the
-# antenna diodes on a leaf gate's enable net as loads and split it into two
-# buffers of 450 and 400 fF, which gave the gates 2.8 ns of slew.
+# 0.03 ns for the rerouting of the repaired nets. Only endpoints under the
+# margin are touched. The electrical limits are left to the routed repair:
+# repaired here as well, the fanout repair counted the antenna diodes on a
+# leaf gate's enable net as loads and split it into two buffers of 450 and
+# 400 fF, which gave the gates 2.8 ns of slew.
 # Setup at the slow corner is not loaded here, so a delay cell can take slow
 # setup slack that this session cannot see. Sign-off's func slow setup is
 # therefore read on the final layout against the +0.946 ns margin.
 source [file dirname [info script]]/routed_eco.tcl
+
 set before [net_pins $block]
 set masters [cell_masters $block]
 set short [llength [find_timing_paths -path_delay min -slack_max 0.08 -group_path_count 1000 -endpoint_path_count 1]]
@@ -48,7 +45,16 @@ if {$short} {
   repair_timing -hold -hold_margin 0.08
   report_worst_slack -min -digits 3
   legalize_repair $block $masters
-  reroute_repair $block $before $reports 9_2
+  reroute_repair $block $before $reports $::env(STAGE)
 }
 report_design_area
 write_db $::env(OUTPUT)
+
+# A net that a hold cell splits keeps its whole extracted load until it is
+# routed again, so its driver reads slower than it will be: four scan hops
+# into u_fill repaired to 0.08 ns read 0.027 to 0.046 ns at sign-off. The
+# stage therefore runs twice, the second time on the wires that the first
+# routed, extracted after the database is written, since extraction drops
+# the router's patches.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $::env(OUTPUT_SPEF)

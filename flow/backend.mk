@@ -88,17 +88,25 @@ $(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tc
 	$(call stamp)
 
 $(BUILD)/9_2_hold.odb: $(STAMPS)/hold
-	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef WORK=$(SCALED) REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ $(ROUTER) flow/9_2_hold.tcl)
+	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef WORK=$(SCALED) STAGE=9_2 REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_2_hold.spef $(ROUTER) flow/9_2_hold.tcl)
 	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_2_hold.log
 
-hold: $(BUILD)/9_2_hold.odb
+# The second hold round times the wires that the first one routed.
+$(STAMPS)/hold_rerouted: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_2_hold.odb FORCE
+	$(call stamp)
+
+$(BUILD)/9_3_hold.odb: $(STAMPS)/hold_rerouted
+	$(call run,9_3_hold,INPUT=$(BUILD)/9_2_hold.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_2_hold.spef WORK=$(SCALED) STAGE=9_3 REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_3_hold.spef $(ROUTER) flow/9_2_hold.tcl)
+	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_3_hold.log
+
+hold: $(BUILD)/9_3_hold.odb
 
 # FILL AND FINAL VIEWS
-$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_2_hold.odb FORCE
+$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_3_hold.odb FORCE
 	$(call stamp)
 
 $(BUILD)/final.odb: $(STAMPS)/fill
-	$(call run,10_fill,INPUT=$(BUILD)/9_2_hold.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
+	$(call run,10_fill,INPUT=$(BUILD)/9_3_hold.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
 
 fill: $(BUILD)/final.odb
 
@@ -135,7 +143,7 @@ gds: $(BUILD)/final.gds
 # SPARES KEPT
 # Every stage after the insertion must keep each spare, its master and its
 # ties, and the gates their dont_touch.
-SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold final
+SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold 9_3_hold final
 
 $(REPORTS)/spare_check.txt: $(REPORTS)/spare_groups.txt $(BUILD)/final.odb flow/check_spares.tcl
 	@rm -f $@.new

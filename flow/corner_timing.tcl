@@ -26,19 +26,21 @@ if {$timing_repair} {
 }
 
 # SCALED EXTRACTION
-set stream [open $timing_spef]
-set text [read $stream]
-close $stream
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $corner_scale PF" text]} {
-  error "no *C_UNIT 1 PF line in $timing_spef"
+proc read_scaled_spef {spef scale work corner} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "no *C_UNIT 1 PF line in $spef"
+  }
+  file mkdir $work
+  set scaled $work/[file rootname [file tail $spef]]_$corner.spef
+  set stream [open $scaled w]
+  puts -nonewline $stream $text
+  close $stream
+  read_spef $scaled
 }
-file mkdir $timing_work
-set scaled_spef $timing_work/[file rootname [file tail $timing_spef]]_$timing_corner.spef
-set stream [open $scaled_spef w]
-puts -nonewline $stream $text
-close $stream
-unset text
-read_spef $scaled_spef
+read_scaled_spef $timing_spef $corner_scale $timing_work $timing_corner
 
 # CONSTRAINTS
 # The SDC is read after the extraction, since its port delays refer to the

@@ -44,7 +44,9 @@ proc legalize_repair {block masters} {
 # A net whose pins changed loses its wires, and the router draws it again.
 # Each antenna round repairs with a 10% margin and up to five iterations. With
 # one plain diode a round, a bank read net's long Metal2 stayed over its ratio
-# (880 against 200) through three rounds.
+# (880 against 200) through three rounds, and a scan input's net in lane 5
+# was still at 528 after three rounds of the later diodes, so up to five
+# rounds are run.
 proc reroute_repair {block before reports stage} {
   set changed 0
   dict for {name terms} [net_pins $block] {
@@ -61,7 +63,7 @@ proc reroute_repair {block before reports stage} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $reports/${stage}_route_drc.rpt -verbose 1
   set rounds 0
-  while {[check_antennas -report_file $reports/${stage}_antennas_$rounds.rpt] && $rounds < 3} {
+  while {[check_antennas -report_file $reports/${stage}_antennas_$rounds.rpt] && $rounds < 5} {
     incr rounds
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
