@@ -224,3 +224,43 @@ These five cases concern the ``SATURATED`` register of release 1.2, added as a f
      - The except list names only base cells that the ECO removes or moves, as the check prints them, each with its reason. The ECO holds every base cell in its timing rounds, so none is resized.
      - sign-off frozen on the ECO layout (cells_resized)
 
+
+Spare-cell base review
+----------------------
+
+These five cases concern release 1.3, a new base layout with release 1.2's function in the RTL, spare cells, and the pins and outline of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - The roll-in applies release 1.2's patches and removes its design file and sign-off configuration. The mutant draw's keep entry for the clock gate wrapper lived only there, so the base's mutant check meets ``test=both_resets`` failing with no mutant on. The ``saturation`` runs leave the bench list, the structure allowance still calls ``s_axil_rdata[16]`` constant, and ``make test`` still builds a patched copy that refuses a patch already applied.
+     - serious
+     - The roll-in commit moves the keep entry, both runs and the allowance narrowed to bits 31:17 into the base's files, and ``make test`` loses the patched copy.
+     - CI on the roll-in commit (twelve bench runs, mutant baseline clean)
+   * - 32
+     - Spare flops and gates break the scripts that walk clock pins. Scan stitching stops on a spare gate whose test enable is tied and on a spare flop clocked from a tie, the tree stage reads a spare gate's missing GCLK net, and the clock report fails the same way, so skew, insertion, the B_CLK lead and hold between the clocks go unmeasured.
+     - serious
+     - Spares go in after the clock tree cells are fixed and before global routing, under a ``spare_`` prefix. Every script that walks registers, gates or clock pins skips the prefix and prints the count it skipped.
+     - ``make route`` and ``make clock-report`` at three corners, the scan order equal to a build without spares
+   * - 33
+     - Resetting the 1.3 ns setup repair target to a correlation allowance leaves the leaf-gate enable from ``s_axis_sample_tvalid`` near +0.41 ns, under the kept +0.946 ns. A repair session with both corners can take another reference register for the port delays than sign-off's one-corner session, and release 1.2's worst setup and hold paths are port paths.
+     - serious
+     - Setup is repaired in a session with the slow corner alone and hold with the fast corner alone, on sign-off's capacitance scaling, with the SDC read after the extraction. The setup target stays at least +0.946 ns plus the measured gap, and the hold target at least 0.05 ns plus the gap.
+     - the correlation table (``make correlation``), sign-off's func slow setup at or above +0.946 ns
+   * - 34
+     - At a 250 um pitch about four spare groups reach release 1.2's change box (20 flops, a clock gate with 3 cluster buffers, 46 fanout buffers, 30 hold cells, 7 diodes), giving 8 flops, 8 delay cells, 4 ``sg13g2_buf_4`` and no diode. A spare NAND2 input allows about 242 um of Metal2 at the antenna ratio of 200, and a metal-only change can add no diode.
+     - serious
+     - Every group holds 2 to 4 antenna diodes, dense packs stand beside the register file and the sequencer, the mix is derived from release 1.2's cell list, and a trial connects one spare flop by metal alone.
+     - the scratch trial (``make spare-trial``), its frozen, antenna and clock report results in the release 1.3 record (runs/spare_base.rst)
+   * - 35
+     - A project comparison of the new LEF's pins and outline with a table from release 1.2 would copy sign-off's frozen check of the pins, pin order and outline.
+     - minor
+     - The base's sign-off configuration has a ``[frozen]`` table with keep ports, pins, pin_order and outline, started from a DEF that holds only release 1.2's die, rows, SRAM macros and pins, written by ``flow/frozen_floorplan.py``. Sign-off refused a start with the die and pins alone, since it holds no cell and no core.
+     - sign-off frozen on the release 1.3 layout

@@ -298,7 +298,7 @@ The ``clk`` pin stands in the east gap of the south row, away from the middle of
 - Synthesis gives one leaf gate to each enable, and some enables serve registers in every lane. A leaf gate whose registers span more than 300 um is copied once for each group of its registers, and each copy stands at its group's centre.
 - Below each tap, each leaf gate and the ``s_axil_aclk`` pin, the registers are grouped by place into clusters of at most 8, each with a buffer at its centre (``sg13g2_buf_4`` where the cluster spans less than 150 um, otherwise ``sg13g2_buf_8``). Registers that share a net with clock cells get clusters of their own, so that they can be delayed as a group. The cluster buffers and the clock cells are grouped the same way, level by level, until at most 8 remain on the net. This takes about one buffer for every six sinks, where the tree builder's binary tree took one for every three.
 - No clock net drives more than 8 loads, the kit's fanout limit. A net that still has more once the SRAM clock pins have joined the tree is halved by place, with a buffer for each part.
-- Every ``clk`` register is then brought up to the latest one by delay buffers (``sg13g2_buf_2``, the smallest buffer that drives a clock cell cleanly). They are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once.
+- Every register of each clock is then brought up to the latest one of its clock by delay buffers (``sg13g2_buf_2``, the smallest buffer that drives a clock cell cleanly), starting from the clock's own port, so the 17 ungated AXI4-Lite handshake registers are padded to the gated ones. The buffers are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once. Each round's buffers are legalized before the next round measures, because legalization spreads a chain and adds wire to every link, and the tree is measured and balanced again after the stage's hold repair.
 - Each SRAM clock pin joins the deepest tree net that all of its port registers share, so B_CLK never arrives after its read registers.
 - The ``s_axil_aclk`` tree is short, and a chain of buffers at its root brings its insertion delay to within 0.3 ns of ``clk``'s.
 
@@ -369,6 +369,52 @@ The core is sized for 54% utilization, counting the macros and the synthesized c
 - The half select, slot, signal index and word strobe fan out from the sequencer to six lanes up to 2 mm apart. They are cloned per lane after global placement, and the clone record lists each clone with its slack before and after.
 
 Four or five lanes do not fit this floorplan at 54% utilization and 1.25:1 (at five lanes the core is about 2,140 um wide against a 2,196 um row), and seven lanes need an eighth macro in the channel. Another lane count needs a floorplan of its own, reviewed before it is taken.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later change of the function can be made in the metal layers alone. Release 1.2's change, the ``SATURATED`` count made as a functional ECO, needed 20 flops, a clock gate with three ``sg13g2_buf_4`` cluster buffers, 46 fanout buffers, 30 hold delay cells and 7 new antenna diodes, all within about 190 x 170 um beside the register file. The spares are sized on that change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - standard group
+     - pack
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 2
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2 each
+   * - ``sg13g2_and2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 1 each
+   * - ``sg13g2_buf_4``
+     - 1
+     - 4
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 16
+   * - ``sg13g2_antennanp``
+     - 2
+     - 4
+   * - cells
+     - 19
+     - 51
+
+- Standard groups stand on a diamond lattice over the channel and the gaps between banks, so that every placed standard cell lies within 250 um (Manhattan) of a group. A spare NAND2 input allows about 240 um of Metal2 at the antenna ratio of 200, and a metal-only change can add no diode, so every group holds diodes.
+- A pack stands at the centre of the register file's cells and another at the centre of the sequencer's, where functional changes land. Each holds a register's worth of flops and hold cells, two clock gates and four cluster buffers. Finalize and the filter get a standard group each.
+- The spares go in after the clock tree cells are fixed and legalized, before global routing, in free sites, with every other cell held in place. Their names start with ``spare_``. Every script that walks registers, clock gates or clock pins skips that prefix, and prints how many it skipped.
+- Every input is tied low to shared ``sg13g2_tielo`` cells, at most 8 pins to a tie within 80 um, as elsewhere in the design. A spare flop's RESET_B is therefore asserted and its output is a known 0, and its CLK, SCE, SCD and D are tied. Outputs are open and diodes are unconnected. Spare flops are on no scan chain and no clock tree, so they cost no clock power.
+- Spare gates are ``dont_touch``. Spare flops are not, because the tree builder stops on a ``dont_touch`` flop. A check on every stage's database after the insertion fails on a spare that is missing or has lost its ``dont_touch``.
+- A metal-only change that uses a spare flop takes its pins off their ties (the ties stay), connects its clock pin to a cluster net with fewer than 8 loads or to a spare ``sg13g2_buf_4`` as a new cluster, its reset to a leaf of its domain's reset tree, and restitches its chain: SCD from the previous flop's Q, the next flop's SCD from its Q and SCE from a ``scan_en`` branch.
 
 Power grid
 ----------
