@@ -1,7 +1,7 @@
 Clock tree balance for release 1.3
 ==================================
 
-The base layout of commit b85036d has a ``clk`` register skew of 0.479 ns at the slow corner, against the specification's 0.5 ns, and ``s_axil_aclk`` port skew of 0.359 ns. Two causes were traced on release 1.1 in the note "Loose ends between release 1.0 and release 1.1" (sections "Port skew" and "clk register skew at the slow corner"). The skew balance started only from the ``clk`` port, so the 17 ungated AXI4-Lite handshake registers sat about 0.35 ns ahead of the 222 behind leaf gates. The balance also measured its ``sg13g2_buf_2`` delay buffers where ``insert_buffer`` left them, overlapping and with no wire between the links of a chain, and the legalization after it spread them. This record covers the change to ``flow/7_cts.tcl`` in commit 6956c02.
+The base layout of commit b85036d has a ``clk`` register skew of 0.479 ns at the slow corner, against the specification's 0.5 ns, and ``s_axil_aclk`` port skew of 0.359 ns. Two causes were traced on release 1.1 (Clamped-pixel count as a functional ECO, Release 1.1 loose ends). The skew balance started only from the ``clk`` port, so the 17 ungated AXI4-Lite handshake registers sat about 0.35 ns ahead of the 222 behind leaf gates. The balance also measured its ``sg13g2_buf_2`` delay buffers where ``insert_buffer`` left them, overlapping and with no wire between the links of a chain, and the legalization after it spread them. This record covers the change to ``flow/7_cts.tcl`` in commit 6956c02.
 
 What changed
 ------------
