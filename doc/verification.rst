@@ -94,10 +94,10 @@ In the fifth whole sign-off run (runs/signoff_fifth.rst) the mutant draw caught 
 
 The interface notes give the pixel latency, and the two survivors at ``u_gate_out`` and at finalize's ``in_ready`` change exactly that figure: the first frame after a reset offers its first pixel after 36 cycles instead of 37. The frame run fails on copies that behave like them (``frame_gate_out`` and ``frame_finalize_ready`` above), but it is not among the runs that the mutant draw repeats, so the sign-off command still counts both as survivors. The read in a first pass changes only the drain's use of free cycles, which the interface notes leave free.
 
-Release 1.2 bench
------------------
+SATURATED register
+------------------
 
-Release 1.1's testbench stays as it is. The ``SATURATED`` register is tested by eco/tb.patch, which make applies with the RTL and model patches to a copy in build/eco/src, and the ECO's sign-off configuration runs that copy's bench, coverage and mutants (signoff/daisy_dmas_eco.toml, eco/design.json). The patched bench holds every read of ``SATURATED`` to a range taken at its AR handshake: at least the clamped pixels already out on the pixel stream, at most those whose last delay word has been taken, and the value before a START or reset while that is in flight. The ``ready`` run's unmapped read moved from 0x18 to 0x1C.
+Release 1.2 added the ``SATURATED`` register as a functional ECO, with its RTL, model and testbench changes held as patches. From release 1.3 on they are part of the sources, and the two runs below are in the sign-off bench list with the others. The bench holds every read of ``SATURATED`` to a range taken at its AR handshake: at least the clamped pixels already out on the pixel stream, at most those whose last delay word has been taken, and the value before a START or reset while that is in flight. The ``ready`` run's unmapped read moved from 0x18 to 0x1C.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Release 1.1's testbench stays as it is. The ``SATURATED`` register is tested by 
 
 The 512-tile frame of ``test=saturation`` needs no generated files, so it runs in the sign-off bench, and on both netlists. Ten copies of the RTL with a planted fault were each seen to fail a run: the -32,768 case counted, no clear at START, the count taken on the truncated quotient, the count without reset, a write to 0x18 answered OKAY, bit 16 dropped (caught only by the 512-tile frame), an exact -32,768 counted, 0x1C reading the count, the count frozen while ``BUSY``, and a wrong increment. The default mutant draw put no mutant in the count's logic. A draw with ``--seed 2`` put one there (``rounds_to_minimum`` stuck at 1), which ``test=saturation_resets`` caught. These copies and draws were first run on an earlier form of the clamp strobe, which took the strobe from the fourth stage.
 
-``make eco-bad-rtl`` (eco/bad_rtl.py) plants the ten faults again in the final patched RTL and builds and runs the patched bench on each copy (``test=saturation``, ``test=saturation_resets``, ``test=ready``, ``test=registers``), after a copy without a fault that must pass all four. The exact -32,768 case of the earlier list is replaced by a quotient of exactly 32,767 counted, since the final strobe has no separate test of the lower bound that such a fault could change. On the patched copy of the sources, whose patches are those of release 1.2, it gave::
+``make bad-rtl`` (tests/bad_rtl.py) plants the ten faults in copies of the RTL and builds and runs the bench on each copy (``test=saturation``, ``test=saturation_resets``, ``test=ready``, ``test=registers``), after a copy without a fault that must pass all four. The exact -32,768 case of the earlier list is replaced by a quotient of exactly 32,767 counted, since the final strobe has no separate test of the lower bound that such a fault could change. On the sources of commit 9a3c066 it gave::
 
    minimum_counted (every quotient below the range counted, the one that rounds to -32,768 too): caught by +test=saturation, +test=saturation_resets
    upper_bound_counted (a quotient of exactly 32,767 counted): caught by +test=saturation, +test=saturation_resets
@@ -127,9 +127,9 @@ The 512-tile frame of ``test=saturation`` needs no generated files, so it runs i
 
 Run with ``--case unchanged``, a copy without a fault taken as a case, it ends ``unchanged (no fault): NOT CAUGHT, every run passed`` and ``BAD RTL FAIL``, exit 1. The target is not part of CI or make signoff; it takes about five minutes on four cores. The ``--seed 2`` mutant draw was not repeated on the final strobe.
 
-On the patched RTL the draw catches 27 of 30 mutants over all modules and 18 of 20 in control logic (90.0% and 90.0%, sign-off of the ECO layout). Four survivors are release 1.1's (``dmas_accum`` read in a first pass, the lane-free limit, ``full_count - 1`` bit 1, ``tiles_left[4]``, above). The fifth is new: ``u_finalize.difference_4[38]`` stuck at 1 in ``&difference_4[49:k]``. It changes the upper-ones register only for a negative difference whose bit 38 is 0, and no such difference occurs, because :math:`v > -2^{35}` (Daisy-DMAS specification, Finalize), so every negative difference has bits 49 to 35 set. No run can catch it, and the proof of the tool, which starts the difference register from any value, does not see the range.
+On release 1.2's patched RTL the draw caught 27 of 30 mutants over all modules and 18 of 20 in control logic (90.0% and 90.0%, sign-off of the ECO layout). Four survivors are release 1.1's (``dmas_accum`` read in a first pass, the lane-free limit, ``full_count - 1`` bit 1, ``tiles_left[4]``, above). The fifth is new: ``u_finalize.difference_4[38]`` stuck at 1 in ``&difference_4[49:k]``. It changes the upper-ones register only for a negative difference whose bit 38 is 0, and no such difference occurs, because :math:`v > -2^{35}` (Daisy-DMAS specification, Finalize), so every negative difference has bits 49 to 35 set. No run can catch it, and the proof of the tool, which starts the difference register from any value, does not see the range.
 
-The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The patch's new registers move the random start state of seed 7 onto such a case, so the ECO's configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written. Release 1.1's configuration is unchanged.
+The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The count's registers move the random start state of seed 7 onto such a case, so the configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written.
 
 Not checked by the bench
 ------------------------
