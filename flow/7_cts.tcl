@@ -316,14 +316,42 @@ proc build_tree {net} {
     incr level
   }
 }
+# A cluster whose loads lie on both sides of an SRAM is split further: one
+# of 8 accumulator registers on either side of the accumulator SRAM had its
+# wire routed round the macro and gave 0.154 ns of clock slew at the typical
+# corner, over sign-off's 0.15 ns.
+proc across_macro {loads} {
+  global macro_boxes
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 proc split_loads {loads} {
-  if {[llength $loads] <= 8} {
+  if {[llength $loads] <= 8 && ([llength $loads] == 1 || ![across_macro $loads])} {
     return [list $loads]
   }
   set axis [expr {[sink_span $loads 1] > [sink_span $loads 2] ? 1 : 2}]
   set sorted [lsort -real -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu_um}}]
+  }
 }
 
 # Leaf gates first, so that each tap groups the gates' own cells.

@@ -99,14 +99,27 @@ $(BUILD)/9_3_hold.odb: $(STAMPS)/hold_rerouted
 	$(call run,9_3_hold,INPUT=$(BUILD)/9_2_hold.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_2_hold.spef WORK=$(SCALED) STAGE=9_3 REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_3_hold.spef $(ROUTER) flow/9_2_hold.tcl)
 	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_3_hold.log
 
+# OPEN NETS
+# Nets that the extraction of the last hold round reads as open are routed
+# again, and the stage fails if its own extraction still has one.
+$(STAMPS)/reconnect: flow/9_4_reconnect.tcl flow/open_nets.py flow/kit.tcl $(BUILD)/9_3_hold.odb FORCE
+	$(call stamp)
+
+$(BUILD)/9_4_reconnect.odb: $(STAMPS)/reconnect
+	$(call run,9_4_open_nets,$(ODB_PYTHON) flow/open_nets.py --odb $(BUILD)/9_3_hold.odb --spef $(BUILD)/9_3_hold.spef --output $(REPORTS)/9_4_open_nets.txt)
+	$(call run,9_4_reconnect,INPUT=$(BUILD)/9_3_hold.odb OPEN_NETS=$(REPORTS)/9_4_open_nets.txt REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_4_reconnect.spef $(ROUTER) flow/9_4_reconnect.tcl)
+	$(call run,9_4_open_nets_after,$(ODB_PYTHON) flow/open_nets.py --odb $@ --spef $(BUILD)/9_4_reconnect.spef --output $(REPORTS)/9_4_open_nets_after.txt)
+	@grep -E "^open net|nets routed again" $(LOGS)/9_4_reconnect.log
+	@test ! -s $(REPORTS)/9_4_open_nets_after.txt || { cat $(REPORTS)/9_4_open_nets_after.txt; echo "open nets after 9_4_reconnect"; rm -f $@; exit 1; }
+
 hold: $(BUILD)/9_3_hold.odb
 
 # FILL AND FINAL VIEWS
-$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_3_hold.odb FORCE
+$(STAMPS)/fill: flow/10_fill.tcl flow/kit.tcl $(BUILD)/9_4_reconnect.odb FORCE
 	$(call stamp)
 
 $(BUILD)/final.odb: $(STAMPS)/fill
-	$(call run,10_fill,INPUT=$(BUILD)/9_3_hold.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
+	$(call run,10_fill,INPUT=$(BUILD)/9_4_reconnect.odb OUTPUT=$@ DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef VIAS=$(REPORTS)/10_vias.txt $(PINNED) flow/10_fill.tcl)
 
 fill: $(BUILD)/final.odb
 
@@ -143,7 +156,7 @@ gds: $(BUILD)/final.gds
 # SPARES KEPT
 # Every stage after the insertion must keep each spare, its master and its
 # ties, and the gates their dont_touch.
-SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold 9_3_hold final
+SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold 9_3_hold 9_4_reconnect final
 
 $(REPORTS)/spare_check.txt: $(REPORTS)/spare_groups.txt $(BUILD)/final.odb flow/check_spares.tcl
 	@rm -f $@.new
