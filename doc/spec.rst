@@ -413,6 +413,7 @@ The layout carries spare cells, so that a later change of the function can be ma
 - A pack stands at the centre of the register file's cells and another at the centre of the sequencer's, where functional changes land. Each holds a register's worth of flops and hold cells, two clock gates and four cluster buffers. Finalize and the filter get a standard group each.
 - The spares go in after the clock tree cells are fixed and legalized, before global routing, in free sites, with every other cell held in place. Their names start with ``spare_``. Every script that walks registers, clock gates or clock pins skips that prefix, and prints how many it skipped.
 - Every input is tied low to shared ``sg13g2_tielo`` cells, at most 8 pins to a tie within 80 um, as elsewhere in the design. A spare flop's RESET_B is therefore asserted and its output is a known 0, and its CLK, SCE, SCD and D are tied. Outputs are open and diodes are unconnected. Spare flops are on no scan chain and no clock tree, so they cost no clock power.
+- After the last hold round, a net that the extraction reads as open is routed again. The extraction binds each pin to one point of the wire, so a route that joins two parts of a net through a pin's own shape passes LVS but leaves the parts apart in the SPEF. Where a spare tie drives such a net, the pins apart from the tie move to the nearest tie of the same group with room, or to a new tie of the group at the centre of those pins when every tie holds 8.
 - Spare gates are ``dont_touch``. Spare flops are not, because the tree builder stops on a ``dont_touch`` flop. A check on every stage's database after the insertion fails on a spare that is missing or has lost its ``dont_touch``.
 - A metal-only change that uses a spare flop takes its pins off their ties (the ties stay), connects its clock pin to a cluster net with fewer than 8 loads or to a spare ``sg13g2_buf_4`` as a new cluster, its reset to a leaf of its domain's reset tree, and restitches its chain: SCD from the previous flop's Q, the next flop's SCD from its Q and SCE from a ``scan_en`` branch.
 

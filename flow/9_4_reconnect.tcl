@@ -13,6 +13,51 @@ set reports $::env(REPORTS)
 set stream [open $::env(OPEN_NETS)]
 set lines [lsearch -all -inline -not [split [string trim [read $stream]] \n] {}]
 close $stream
+# Where no tie of the group has room, as the insertion's ties hold up to 8
+# pins, a new tie of the group goes to the centre of the pins, as the
+# insertion places its ties, with every other cell held.
+proc new_tie {group master pins} {
+  global block
+  set index 0
+  while {[$block findInst ${group}_tielo_$index] ne "NULL"} {
+    incr index
+  }
+  set tie [odb::dbInst_create $block $master ${group}_tielo_$index]
+  set net [odb::dbNet_create $block ${group}_tie_$index]
+  [$tie findITerm L_LO] connect $net
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $tie setPlacementStatus PLACED
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $tie || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  global_connect
+  check_placement -verbose
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+  lassign [$tie getLocation] x y
+  puts [format "new tie %s at %.2f %.2f um" [$tie getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  return $net
+}
+
+# Global routing follows every change from here on, the new tie and its
+# net included.
+if {[llength $lines]} {
+  global_route -start_incremental
+}
 set touched {}
 foreach line $lines {
   set net [$block findNet [lindex $line 0]]
@@ -48,10 +93,14 @@ foreach line $lines {
       set best [list $distance $other]
     }
   }
-  if {$best eq ""} {
+  if {$best ne ""} {
+    set other [lindex $best 1]
+  } elseif {$group ne ""} {
+    set other [new_tie $group $master $pins]
+    set best [list 0 $other]
+  } else {
     error "no tie with room for the pins of [$net getName]"
   }
-  set other [lindex $best 1]
   foreach pin $pins {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL" || [set term [$inst findITerm [file tail $pin]]] eq "NULL"} {
@@ -76,7 +125,6 @@ foreach line $lines {
 
 # REROUTE
 if {[llength $touched]} {
-  global_route -start_incremental
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -89,7 +137,7 @@ if {[llength $touched]} {
   if {[check_antennas -report_file $reports/9_4_antennas.rpt]} {
     error "antenna violations after routing the open nets again"
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "some nets are left unrouted"
   }
 }

@@ -14,7 +14,7 @@ SCAN_SIM_MODELS := $(STD_MODELS)/sg13g2_stdcell.v $(STD_MODELS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan_stitch cts spares spare-check spare-check-cases spare-trial global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
+.PHONY: scan_stitch cts spares spare-check spare-check-cases open-nets-cases spare-trial global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
 
 # SCAN STITCHING
 # The stamps below hash the database before each stage, so a new detailed
@@ -173,6 +173,12 @@ spare-check: $(REPORTS)/spare_check.txt
 # A spare lost or its dont_touch dropped must fail the check.
 spare-check-cases: $(BUILD)/final.odb
 	$(call fails,spare_removed,INPUT=$(BUILD)/final.odb OUTPUT=$(CASES)/spare_removed.odb $(PINNED) tests/cases/spare_removed.tcl && INPUT=$(CASES)/spare_removed.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl,FAIL: spare_regs_sdfrbpq_1_0 is missing)
+
+# The open-net listing must name a spare tie net that a copy of the final
+# extraction leaves out, and one whose resistors it drops.
+open-nets-cases: $(BUILD)/final.odb
+	$(call fails,open_nets_missing,python3 tests/cases/open_nets_cut.py $(BUILD)/final.spef $(CASES)/open_nets_missing.spef missing && $(ODB_PYTHON) flow/open_nets.py --odb $(BUILD)/final.odb --spef $(CASES)/open_nets_missing.spef --output $(CASES)/open_nets_missing.txt && test ! -s $(CASES)/open_nets_missing.txt,_tie_[0-9]*: not in the SPEF)
+	$(call fails,open_nets_detached,python3 tests/cases/open_nets_cut.py $(BUILD)/final.spef $(CASES)/open_nets_detached.spef detached && $(ODB_PYTHON) flow/open_nets.py --odb $(BUILD)/final.odb --spef $(CASES)/open_nets_detached.spef --output $(CASES)/open_nets_detached.txt && test ! -s $(CASES)/open_nets_detached.txt,pins apart from the driver)
 
 route: $(BUILD)/final.gds $(REPORTS)/10_timing.txt $(REPORTS)/spare_check.txt
 

@@ -36,6 +36,7 @@ if {![llength $places]} {
 # SPARES IN THE DATABASE
 set found 0
 set ties 0
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
@@ -44,12 +45,17 @@ foreach inst [$block getInsts] {
   } else {
     incr found
   }
-  if {![dict exists $expected $name]} {
+  # The open-net stage may give a group a tie beyond the table's count.
+  if {[dict exists $expected $name]} {
+    set master [dict get $expected $name]
+    dict unset expected $name
+  } elseif {[regexp {^spare_(.*)_tielo_[0-9]+$} $name -> group] && $group in [lmap place $places {lindex $place 0}]} {
+    set master sg13g2_tielo
+    incr added
+  } else {
     lappend faults "$name is not in the group table"
     continue
   }
-  set master [dict get $expected $name]
-  dict unset expected $name
   if {[[$inst getMaster] getName] ne $master} {
     lappend faults "$name is a [[$inst getMaster] getName], not a $master"
   }
@@ -100,6 +106,17 @@ foreach inst [$block getInsts] {
 
 puts [format "spares %d and ties %d in %d groups, farthest standard cell %.1f um from a group (%s)" \
   $found $ties [llength $places] {*}$farthest]
+# AREA
+# The spares' own area, which the standard-cell area of the layout holds.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+puts "ties added after the insertion: $added"
+puts [format "spare cell area, ties included: %.1f um2" $spare_area]
 foreach fault [lrange $faults 0 19] {
   puts "FAIL: $fault"
 }
