@@ -129,6 +129,8 @@ Run with ``--case unchanged``, a copy without a fault taken as a case, it ends `
 
 On release 1.2's patched RTL the draw caught 27 of 30 mutants over all modules and 18 of 20 in control logic (90.0% and 90.0%, sign-off of the ECO layout). Four survivors are release 1.1's (``dmas_accum`` read in a first pass, the lane-free limit, ``full_count - 1`` bit 1, ``tiles_left[4]``, above). The fifth is new: ``u_finalize.difference_4[38]`` stuck at 1 in ``&difference_4[49:k]``. It changes the upper-ones register only for a negative difference whose bit 38 is 0, and no such difference occurs, because :math:`v > -2^{35}` (Daisy-DMAS specification, Finalize), so every negative difference has bits 49 to 35 set. No run can catch it, and the proof of the tool, which starts the difference register from any value, does not see the range.
 
+Release 1.3 carries the same RTL in its sources, and the base's draw caught 26 of 30 mutants over all modules and 18 of 20 in control logic (86.7% and 90.0%, sign-off of the release 1.3 record run). The survivors are release 1.2's five and one more, ``u_finalize.ones_from[43]`` stuck at 1. It cannot be caught for the same reason as ``difference_4[38]``. ``ones_from[43]`` is selected only when ``SHIFT`` is 26, and ``rounds_to_minimum_5`` reads the upper-ones register only for a negative difference, whose bits 49 to 35 are all set, so ``ones_from[k]`` is 1 for every k from 35 up on every value that can occur.
+
 The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The count's registers move the random start state of seed 7 onto such a case, so the configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written.
 
 Not checked by the bench

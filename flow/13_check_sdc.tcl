@@ -48,8 +48,17 @@ proc bounded {from_or_to object} {
   return 0
 }
 
+# Spare flops have their clock pins tied, so they are unclocked by design.
+set spare_pins 0
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  set objects [lrange $error 1 end]
+  set objects {}
+  foreach name [lrange $error 1 end] {
+    if {[string match spare_* $name]} {
+      incr spare_pins
+      continue
+    }
+    lappend objects $name
+  }
   if {[string match "*missing set_input_delay*" [lindex $error 0]]} {
     set objects [lmap port $objects {expr {[bounded -from [get_ports $port]] ? [continue] : $port}}]
   }
@@ -61,6 +70,7 @@ foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set more [expr {[llength $objects] > 10 ? " and [expr {[llength $objects] - 10}] more" : ""}]
   lappend faults "$problem: [join [lrange $objects 0 9] {, }]$more"
 }
+puts "check_timing: spare cell pins skipped: $spare_pins"
 
 # PORT SLACKS
 set reference [open $::env(REFERENCE)]

@@ -81,14 +81,24 @@ $(BUILD)/9_1_repair.odb: $(STAMPS)/repair
 	$(call run,9_1_repair,INPUT=$(BUILD)/9_detail_route.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_detail_route.spef WORK=$(SCALED) REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_1_repair.spef $(ROUTER) flow/9_1_repair.tcl)
 	@grep -E "^worst slack|nets rerouted|antenna repair rounds|Number of violations" $(LOGS)/9_1_repair.log | tail -n 6
 
-repair: $(BUILD)/9_1_repair.odb
+# STAGE BALANCE
+# The weak drivers on the latest lane stages' paths, sized or buffered on the
+# extraction of the repaired wires.
+$(STAMPS)/balance: flow/9_1_balance.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
+	$(call stamp)
+
+$(BUILD)/9_1_balance.odb: $(STAMPS)/balance
+	$(call run,9_1_balance,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef WORK=$(SCALED) REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_1_balance.spef $(ROUTER) flow/9_1_balance.tcl)
+	@grep -E "^stage balance [a-z]+ round|^stage balance: drivers|^worst slack|nets rerouted|antenna repair rounds" $(LOGS)/9_1_balance.log
+
+repair: $(BUILD)/9_1_balance.odb
 
 # HOLD AT THE FAST CORNER ALONE
-$(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
+$(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_balance.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_2_hold.odb: $(STAMPS)/hold
-	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_repair.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_repair.spef WORK=$(SCALED) STAGE=9_2 REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_2_hold.spef $(ROUTER) flow/9_2_hold.tcl)
+	$(call run,9_2_hold,INPUT=$(BUILD)/9_1_balance.odb SDC=$(FUNC_SDC) SPEF=$(BUILD)/9_1_balance.spef WORK=$(SCALED) STAGE=9_2 REPORTS=$(REPORTS) ROUTE_THREADS=$(ROUTE_THREADS) OUTPUT=$@ OUTPUT_SPEF=$(BUILD)/9_2_hold.spef $(ROUTER) flow/9_2_hold.tcl)
 	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_2_hold.log
 
 # The second hold round times the wires that the first one routed.
@@ -156,13 +166,13 @@ gds: $(BUILD)/final.gds
 # SPARES KEPT
 # Every stage after the insertion must keep each spare, its master and its
 # ties, and the gates their dont_touch.
-SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_2_hold 9_3_hold 9_4_reconnect final
+SPARE_STAGES := 7_1_spares 8_global_route 9_detail_route 9_1_repair 9_1_balance 9_2_hold 9_3_hold 9_4_reconnect final
 
 $(REPORTS)/spare_check.txt: $(REPORTS)/spare_groups.txt $(BUILD)/final.odb flow/check_spares.tcl
 	@rm -f $@.new
 	@for stage in $(SPARE_STAGES); do \
 	  INPUT=$(BUILD)/$$stage.odb SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl > $(LOGS)/spare_check_$$stage.log 2>&1; \
-	  status=$$?; grep -E "^(spares|PASS|FAIL)" $(LOGS)/spare_check_$$stage.log | sed "s/^/$$stage: /" >> $@.new; \
+	  status=$$?; grep -E "^(spares|spare cell area|ties added|PASS|FAIL)" $(LOGS)/spare_check_$$stage.log | sed "s/^/$$stage: /" >> $@.new; \
 	  [ $$status -eq 0 ] || { tail -n 20 $(LOGS)/spare_check_$$stage.log; cat $@.new; exit 1; }; \
 	done
 	@mv $@.new $@

@@ -86,7 +86,8 @@ OWN_MAKE := $(MAKE)
 RECORD ?=
 RELEASE ?=
 
-signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v
+# The spare check of every stage after the insertion runs first.
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(REPORTS)/spare_check.txt
 	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(REPORTS)/own_checks.txt \
 	  --configuration signoff/$(DESIGN).toml \
 	  --build $(BUILD) --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --final-spef $(BUILD)/final.spef \
