@@ -300,6 +300,8 @@ The ``clk`` pin stands in the east gap of the south row, away from the middle of
 - No clock net drives more than 8 loads, the kit's fanout limit. A net that still has more once the SRAM clock pins have joined the tree is halved by place, with a buffer for each part.
 - Every register of each clock is then brought up to the latest one of its clock by delay buffers (``sg13g2_buf_2``, the smallest buffer that drives a clock cell cleanly), starting from the clock's own port, so the 17 ungated AXI4-Lite handshake registers are padded to the gated ones. The buffers are inserted top-down at the highest clock cell whose registers all have a buffer delay to spare, so an early branch takes its delay once. Each round's buffers are legalized before the next round measures, because legalization spreads a chain and adds wire to every link, and the tree is measured and balanced again after the stage's hold repair.
 - Each SRAM clock pin joins the deepest tree net that all of its port registers share, so B_CLK never arrives after its read registers.
+- A cluster of up to 8 registers whose loads lie on both sides of an SRAM is split further, since its wire is routed round the macro.
+- After routing, a leaf gate whose output slew is over 0.8 ns gets a ``sg13g2_buf_8`` at its output that takes all its loads. The kit's clock gate comes in one drive, and the tree stage sizes its clusters on placement estimates.
 - The ``s_axil_aclk`` tree is short, and a chain of buffers at its root brings its insertion delay to within 0.3 ns of ``clk``'s.
 
 Scan
@@ -352,6 +354,8 @@ Stage balance
 ~~~~~~~~~~~~~
 
 The six stages after the bank read register (E3 to E4 up to E8 to E9) must have worst setup arrivals within 1.5 ns of each other at the slow corner in ``func``.
+
+Setup repair does not see these paths, because their slack is over 3 ns. Weak drivers on long lane nets set the latest stages, and a repair that buffers them makes its own stage earlier, so the spread can grow from both ends. After the routed setup repair, on the extraction of its wires, every stage and lane whose worst arrival lies more than 1.2 ns above the earliest stage's gets each driver on that path with over 0.5 ns of output slew buffered with a ``sg13g2_buf_4`` (where the kit has no stronger cell of that kind) or sized up one drive. The stages' own logic depth is left as it is.
 
 Floorplan
 ---------

@@ -24,6 +24,35 @@ set before [net_pins $block]
 set masters [cell_masters $block]
 global_route -start_incremental
 
+# LEAF GATE LOADS
+# The tree stage sizes each leaf gate's clusters on placement estimates. On
+# the build of 50b885d, one copy of a leaf gate (sg13g2_slgcp_1, which comes
+# in one drive only) drove 7 cluster buffers round the accumulator SRAM at
+# 173 fF and 1.088 ns of slew, so its 146 registers were clocked 0.5 ns after
+# the rest and the clk register skew came to 0.934 ns against 0.5 ns. The
+# next worst gate read 0.711 ns. A gate whose routed output slew is over
+# 0.8 ns gets a sg13g2_buf_8 beside it, which takes all its loads.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate || [string match spare_* [$inst getName]]} continue
+  set term [$inst findITerm GCLK]
+  set net [$term getNet]
+  set pin [sta::find_pin [$inst getName]/GCLK]
+  set slew [get_property $pin slew_max]
+  if {$net eq "NULL" || $slew <= 0.8} continue
+  set loads [lmap load [$net getITerms] {
+    expr {[$load isInputSignal] ? [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] : [continue]}
+  }]
+  set name leaf_gate_buffer_[incr gate_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_net
+  set buffer [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+  lassign [$term getAvgXY] found x y
+  [$buffer getInst] setLocation $x $y
+  [$buffer getNet] setSigType CLOCK
+  puts [format "leaf gate %s: slew %.3f ns, %d loads behind %s" [$inst getName] $slew [llength $loads] $name]
+}
+puts "leaf gate buffers: $gate_buffers"
+
 # STAGE BALANCE
 # The lane stages' worst arrivals must lie within 1.5 ns of each other, and
 # setup repair never reaches them, as their slack is over 3 ns. The stage
