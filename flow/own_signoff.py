@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--clone-record", required=True)
     parser.add_argument("--record", action="store_true")
     parser.add_argument("--release", action="store_true")
+    parser.add_argument("--jobs", type=int, help="cores that the sign-off command may use")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     logs = build / "logs"
@@ -62,6 +63,8 @@ def main():
     verdicts = []
     for configuration in arguments.configuration:
         command = ["signoff", "run", configuration]
+        if arguments.jobs:
+            command += ["-j", str(arguments.jobs)]
         if arguments.record:
             command.append("--record")
         if arguments.release:

@@ -86,6 +86,13 @@ OWN_MAKE := $(MAKE)
 RECORD ?=
 RELEASE ?=
 
+# The mutant draw proves survivors equivalent under a CPU-time limit that
+# patience does not lengthen. In four whole runs on a loaded machine the
+# proof of u_finalize.increment_5 stuck at 1 was cut off (25 of 30 caught,
+# under the 85% bar), while the mutants check alone proved it. The command
+# therefore runs on fewer cores than the machine has.
+SIGNOFF_JOBS ?= 8
+
 # The spare check of every stage after the insertion runs first.
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(REPORTS)/spare_check.txt
 	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(REPORTS)/own_checks.txt \
@@ -93,7 +100,7 @@ signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(REPORTS)/spare_check.txt
 	  --build $(BUILD) --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --final-spef $(BUILD)/final.spef \
 	  --synth-netlist $(BUILD)/1_synth.v --scan-chains $(REPORTS)/scan_chains.txt \
 	  --design design.json --sources . --clone-record $(REPORTS)/clone_record.txt \
-	  $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	  --jobs $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # PLANTED FAULTS
 # Ten copies of the RTL, each with one fault in the SATURATED logic, must each

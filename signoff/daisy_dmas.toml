@@ -1,13 +1,6 @@
 include = "signoff/daisy_dmas.limits.toml"
 design = "design.json"
 
-# The mutant draw proves each survivor equivalent under a CPU-time limit. With
-# the machine loaded by two other builds, u_finalize.increment_5 stuck at 1,
-# proved equivalent in 1.6 s of its last step on one run, was cut off by the
-# limit on the next and counted as a survivor (25 of 30, under the 85% bar),
-# so every tool gets twice its time.
-patience = 2
-
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
