@@ -6,9 +6,9 @@ Daisy-DMAS integration notes
 Hand-off views
 --------------
 
-The hand-off set of release 1.2 comes from the ECO layout (``build/eco/final.*``). ``make signoff`` writes it into ``build/eco/handoff/`` once the base and the ECO are built, and ``make handoff`` alone writes release 1.1's set from the base layout into ``build/flow/handoff/`` (``make handoff HANDOFF_BUILD=build/eco`` gives the release 1.2 set). Every view is read back before the set is accepted, and the sign-off summary (``build/eco/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
+The hand-off set of release 1.3 comes from its final layout (``build/flow/final.*``). ``make signoff`` writes it into ``build/flow/handoff/`` once the layout is built, and ``make handoff`` writes it alone. Every view is read back before the set is accepted, and the sign-off summary (``build/flow/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
 
-Release 1.2 changes the views in these ways. The pins, their shapes and the outline are release 1.1's, and so is the place of every cell that the ECO kept. ``s_axil_rdata[16]`` is now driven by a register (the ``SATURATED`` count's bit 16), where release 1.1 drove it from a tie, so the Liberty views give it a clock-to-output arc. Bits 31:17 are still tied low. Chains 2, 3, 4 and 7 are longer (Scan). The register map gains ``SATURATED`` at 0x18 (Registers).
+Release 1.3 is a new layout of release 1.2's function. The outline, ports, pins (names, layers, shapes and places) and pin order are release 1.2's, which sign-off's frozen check holds, so the chip's routing to the macro stands. Every cell inside has moved. The netlist holds 748 spare cells and 203 ties under the ``spare_`` prefix (Spare cells below), and the scan chains have a new order (Scan). The timing views, SDC and SPEF are those of the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Release 1.2 changes the views in these ways. The pins, their shapes and the outl
      - made by
    * - ``daisy_dmas.gds``
      - the layout
-     - a copy of ``final.gds`` of the layout (``build/eco/`` for release 1.2)
+     - a copy of ``final.gds`` of the layout
    * - ``daisy_dmas.lef``
      - abstract with every signal pin, the VDD and VSS pins and the antenna areas of the signal pins
      - ``write_abstract_lef``, then ``flow/13_handoff_lef.py``
@@ -30,10 +30,10 @@ Release 1.2 changes the views in these ways. The pins, their shapes and the outl
      - as above
    * - ``daisy_dmas.v``
      - the final netlist, with fill and antenna diode cells
-     - a copy of ``final.v`` of the layout (``build/eco/`` for release 1.2)
+     - a copy of ``final.v`` of the layout
    * - ``daisy_dmas.spef``
      - the parasitics of the final layout
-     - a copy of ``final.spef`` of the layout (``build/eco/`` for release 1.2)
+     - a copy of ``final.spef`` of the layout
    * - ``daisy_dmas_func_slow.sdc`` and the five others
      - constraints of one mode at one corner, with every port delay as a number
      - ``flow/13_handoff_sdc.tcl``
@@ -86,7 +86,7 @@ Read-back checks
      - any warning, a port without a pin, a clock without setup, hold and clock-to-output arcs, a missing ``pg_pin`` or ``voltage_map``, a supply at another voltage, a signal pin without both related pins
    * - SDC
      - a fresh OpenSTA session with only the kit's Liberty, the hand-off netlist, SPEF and that SDC
-     - any warning or error while these are read, an unconstrained endpoint or a port without a delay other than the two resets (which keep their ``set_max_delay`` bound), a port group's worst setup or hold slack more than 1 ps from the committed SDC's on the final layout
+     - any warning or error while these are read, an unclocked register or unconstrained endpoint other than the 100 spare flops' tied pins, a port without a delay other than the two resets (which keep their ``set_max_delay`` bound), a port group's worst setup or hold slack more than 1 ps from the committed SDC's on the final layout
    * - the set
      - ``flow/13_handoff_list.py``
      - a missing or empty file, a file that is not part of the set, a GDS, netlist or SPEF that differs from the layout's own file
@@ -140,7 +140,7 @@ Power
 
 VDD and VSS are the vertical TopMetal1 straps and the ring. The chip joins them from TopMetal2 through TopVia2 over the straps. Where two TopMetal2 lines wider than 5 um run side by side for more than 50 um, they must stay 5 um apart (the kit's TM2.bR), straps and rings included. The block has no TopMetal2 of its own, so the rule falls only on the chip's grid above it.
 
-The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (63.5 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.475 mV, or 0.040% (sign-off, record runs of commit 4533097 for release 1.1 and of commit 0b5e41c for the release 1.2 ECO layout, both 0.475 mV). That leaves about 1.96% of the budget to the chip's grid down to those pins.
+The static IR drop of the chip and the block together must stay within 2% per rail. The block's own drop, at the sustained workload's power (63.4 mW at the typical corner) with ideal supplies on its 71 TopMetal1 pin shapes of each rail, is 0.550 mV, or 0.046% (sign-off, record run of commit 9dfea02; release 1.2: 0.475 mV). That leaves about 1.95% of the budget to the chip's grid down to those pins.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -207,14 +207,14 @@ Idle and busy power of the standard cells, from the testbench's workload run (``
      - 47.613 mW
      - 
 
-Every figure is an estimate. The activity comes from a zero-delay simulation, which has no glitches, so the logic column is low most of all. The SPEF has one extraction corner, used at all three. The SRAM column rests on the SRAM Liberty's own power model, and the fast corner pairs the cells at -40 C with the SRAMs' nearest view at -55 C. The idle ratio is the standard cells' idle power against their busy power, and the specification's limit is 15%. Sign-off's own power analysis of the workload at the typical corner gives 63.47 mW in total, of which 35.91 mW in the SRAMs and 8.59 mW in the clock network (release 1.0: 67.17 mW and 12.17 mW).
+Every figure is an estimate. The activity comes from a zero-delay simulation, which has no glitches, so the logic column is low most of all. The SPEF has one extraction corner, used at all three. The SRAM column rests on the SRAM Liberty's own power model, and the fast corner pairs the cells at -40 C with the SRAMs' nearest view at -55 C. The idle ratio is the standard cells' idle power against their busy power, and the specification's limit is 15%. Sign-off's own power analysis of the workload at the typical corner gives 63.36 mW in total on release 1.3's layout, of which 35.91 mW in the SRAMs and 8.30 mW in the clock network (record run of commit 9dfea02; release 1.0: 67.17 mW and 12.17 mW).
 
 Clocks
 ------
 
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.2 ECO layout, record run of commit 0b5e41c).
+The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.3 layout, record run of commit 0180940).
 
 .. list-table::
    :header-rows: 1
@@ -223,16 +223,16 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - ``clk`` min / mean / max
      - ``s_axil_aclk`` min / mean / max
    * - slow (1.08 V, 125 C)
-     - 3.297 / 3.521 / 3.746 ns
-     - 3.265 / 3.623 / 3.835 ns
+     - 3.004 / 3.236 / 3.460 ns
+     - 3.349 / 3.406 / 3.462 ns
    * - typical (1.20 V, 25 C)
-     - 2.096 / 2.233 / 2.373 ns
-     - 2.035 / 2.269 / 2.398 ns
+     - 1.910 / 2.052 / 2.223 ns
+     - 2.097 / 2.133 / 2.172 ns
    * - fast (1.32 V, -40 C)
-     - 1.401 / 1.507 / 1.610 ns
-     - 1.382 / 1.538 / 1.618 ns
+     - 1.295 / 1.380 / 1.528 ns
+     - 1.425 / 1.445 / 1.474 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.1 layout has 0.283 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.405 ns the other way at the fast corner (``make clock-report``, record run of commit 4533097), and the release 1.2 ECO layout 0.290 and 0.415 ns (record run of commit 0b5e41c), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are above 7.5 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.3 layout has 0.257 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.383 ns the other way at the fast corner (``make clock-report``, record run of commit 0180940), against 0.290 and 0.415 ns on release 1.2's, so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are at least 6.89 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------
@@ -322,7 +322,7 @@ Scan
 
 Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``s_axil_aclk``. ``scan_en`` selects shift and enables every clock gate, and ``scan_mode`` bypasses both reset synchronizers. Both clocks shift at 25 MHz.
 
-Each chain is stitched by location after placement. The final netlist gives its order, from the ``SCD`` pin of each scan flop to the ``Q`` of the one before it. The stitching stage writes it to ``build/flow/reports/scan_order.txt``, and the ECO, whose 20 new flops join the chains that pass nearest them, to ``build/eco/reports/scan_order.txt``. The table gives the chains of release 1.2; release 1.1 had 707 flops on chain 2, 706 on chain 3, 707 on chain 4 and 239 on chain 7.
+Each chain is stitched by location after placement. The final netlist gives its order, from the ``SCD`` pin of each scan flop to the ``Q`` of the one before it. The stitching stage writes it to ``build/flow/reports/scan_order.txt``. The table gives the chains of release 1.3 (record run of commit 623e755). Release 1.2 had 706, 707, 724, 707, 708, 707, 707 and 240 flops on chains 0 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -336,53 +336,58 @@ Each chain is stitched by location after placement. The final netlist gives its 
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 706
+     - 709
      - ``g_lane[1].u_lane.offset[6]_reg``
-     - ``g_lane[3].u_lane.bank_read_reg``
+     - ``u_fill.g_lane[0].writing_reg``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 707
-     - ``u_fill.g_lane[5].beat[83]_reg``
-     - ``u_sequencer.strip_position[0]_reg``
+     - 709
+     - ``u_fill.g_lane[1].beat[47]_reg``
+     - ``u_fill.accept_beat[2]_reg``
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 724
-     - ``u_fill.head_tag[11]_reg``
-     - ``u_sequencer.pixel[6]_reg``
+     - 710
+     - ``g_lane[0].u_lane.root_e6[3]_reg``
+     - ``u_sequencer.slot[0]_lane4_reg``
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 707
-     - ``u_accum.pixel_root_carry[8]_reg``
-     - ``u_sequencer.stage_valid[6]_reg``
+     - 709
+     - ``g_lane[4].u_lane.magnitude_e7[1]_reg``
+     - ``u_sequencer.stage_valid[4]_reg``
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 708
-     - ``u_sequencer.stage_tag[0][143]_reg``
-     - ``u_finalize.tag_write_slot_reg``
+     - 710
+     - ``u_fir.history[2]_reg``
+     - ``u_finalize.valid_1_reg``
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 707
-     - ``u_accum.stored_magnitude[0]_reg``
-     - ``u_fir.filled[2]_reg``
+     - 709
+     - ``u_finalize.difference_4[5]_reg``
+     - ``u_fir.in_ready_reg``
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 707
-     - ``u_fir.history[138]_reg``
-     - ``m_axis_pixel_tdata[5]_reg``
+     - 710
+     - ``u_fir.history[640]_reg``
+     - ``m_axis_pixel_tdata[15]_reg``
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``s_axil_aclk``
      - 240
-     - ``s_axil_wready_reg``
-     - ``u_regs.coefficients[77]_reg``
+     - ``s_axil_rdata[16]_reg``
+     - ``u_regs.done_seen_reg``
 
-A full load or unload takes 724 shift cycles (707 in release 1.1). ``scan_mode`` is held high throughout a test and ``scan_en`` high while shifting. Each ``scan_out`` comes from its chain's last flop.
+A full load or unload takes 710 shift cycles (724 in release 1.2). ``scan_mode`` is held high throughout a test and ``scan_en`` high while shifting. Each ``scan_out`` comes from its chain's last flop.
+
+Spare cells
+-----------
+
+The layout holds 748 spare cells in 36 groups under the ``spare_`` prefix, for a later change of the function in the metal layers alone (Daisy-DMAS specification, Spare cells). Their inputs are tied low to 203 ``spare_*_tielo_*`` cells and their outputs are open, so they draw only leakage. The 100 spare flops have their clock pins tied, and a chip-level ``check_setup`` lists their CLK pins as unclocked. They are on no scan chain and no clock tree. The group table (name, place, cells) is runs/spare_groups.txt.
 
 Timing exceptions
 -----------------

@@ -25,3 +25,9 @@ ECO attempt 11: copied gate clocked from the base's leaf-gate level,e1823d4,ECO 
 release 1.2 layout: make signoff RECORD=1 and a second build from two clean checkouts (same ECO final DEF and hand-off set),0b5e41c,GDS and full sign-off of the base and the ECO (SIGNOFF PASS both),+1.126,0,+0.062,,0,565919,eco_saturation.rst signoff.csv
 release 1.2: make signoff RELEASE=1 from a clean checkout,2fcba28,GDS and full sign-off of the base and the ECO with --release (SIGNOFF PASS both with record),+1.126,0,+0.062,,0,565919,release_1_2.rst
 tree stage balance of both clocks from their own ports and legalized each round (make route on the scan stitching database of b85036d),6956c02,GDS and sign-off timing (setup fails on a fanout buffer of u_sequencer.word_slot[0] in the base too; clk register skew 0.352 ns),-1.052,-5.688,+0.063,0,0,560624,tree_balance.rst
+release 1.3 base: roll-in with the base flow and place_pins (clean build),b85036d,GDS and sign-off timing (setup fails behind a sg13g2_buf_1 that repair_design put on a lane broadcast net at 567 fF),-1.136,,+0.061,,,,spare_base.rst
+release 1.3 base: release 1.2's pins from its DEF and the register file band (clean build),92e2e86,GDS and sign-off (setup +0.867 ns against the flow's +1.16; electrical fails on fanout13709 at 398 fF),+0.867,0,,,,,spare_base.rst
+release 1.3 base: routed repair by corner on sign-off's scaling (clean build),28811b0,GDS and sign-off timing (hold +0.027 ns at four u_fill scan hops),+1.548,0,+0.027,,,,spare_base.rst
+release 1.3 base: two hold rounds with spares (clean build),f10a60c,GDS and full sign-off (parasitics fail on spare_grid23_tie_1; typical clock slew 0.154 ns at u_accum.hold_magnitude[3]_reg/CLK),,,,0,,,spare_base.rst
+release 1.3 base: SRAM cluster split and open-net stage (clean build of 6dde079 with the open-net stage of 50b885d run on it),50b885d,GDS and full sign-off (SIGNOFF FAIL on the record alone; stage balance 1.655 ns; clk register skew 0.934 ns; hand-off SDC check stops on the spare flops),+0.998,0,+0.060,0,0,581900,spare_base.rst
+release 1.3 layout: stage balance stage with the leaf gate buffer; record run (make signoff RECORD=1) on the working build of 9dfea02 and a clean build of 0180940 with the same final DEF,9dfea02,GDS and full sign-off (SIGNOFF PASS; stage balance 1.384 ns; clk register skew 0.455 ns),+1.291,0,+0.060,0,0,582098,spare_base.rst release_1_3.rst signoff.csv
