@@ -145,7 +145,7 @@ The static IR drop of the chip and the block together must stay within 2% per ra
 Power figures
 ~~~~~~~~~~~~~
 
-Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power`` on the release 1.2 ECO layout, record run of commit 0b5e41c). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
+Idle and busy power of the standard cells, from the testbench's workload run (``test=workload``) on the final netlist: the idle window is the block configured and started, waiting for a tile, and the busy window is the sustained workload (``make idle-power`` on the release 1.3 layout, record run of commit 9dfea02). Each corner is timed in its own OpenSTA session with that corner's views and the final SPEF, with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -160,50 +160,50 @@ Idle and busy power of the standard cells, from the testbench's workload run (``
      - idle ratio
    * - slow
      - idle
-     - 1.089 mW
+     - 1.123 mW
      - 0.274 mW
-     - 0.012 mW
-     - 1.375 mW
+     - 0.013 mW
+     - 1.410 mW
      - 0.024 mW
-     - 6.16%
+     - 6.34%
    * - slow
      - busy
-     - 6.755 mW
-     - 12.250 mW
-     - 3.328 mW
-     - 22.334 mW
+     - 6.520 mW
+     - 11.864 mW
+     - 3.842 mW
+     - 22.225 mW
      - 27.165 mW
      - 
    * - typical
      - idle
-     - 1.380 mW
-     - 0.329 mW
+     - 1.424 mW
+     - 0.328 mW
      - 0.003 mW
-     - 1.712 mW
+     - 1.755 mW
      - 0.004 mW
-     - 6.26%
+     - 6.45%
    * - typical
      - busy
-     - 8.601 mW
-     - 14.536 mW
-     - 4.223 mW
-     - 27.360 mW
+     - 8.305 mW
+     - 14.056 mW
+     - 4.861 mW
+     - 27.222 mW
      - 35.882 mW
      - 
    * - fast
      - idle
-     - 1.723 mW
+     - 1.776 mW
      - 0.401 mW
      - 0.007 mW
-     - 2.131 mW
+     - 2.184 mW
      - 0.011 mW
-     - 6.29%
+     - 6.48%
    * - fast
      - busy
-     - 10.826 mW
-     - 17.729 mW
-     - 5.330 mW
-     - 33.886 mW
+     - 10.455 mW
+     - 17.138 mW
+     - 6.105 mW
+     - 33.698 mW
      - 47.613 mW
      - 
 

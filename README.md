@@ -8,7 +8,7 @@ The picture is the routed layout of release 1.3, from the record build of commit
 
 ## Status
 
-**Release 1.3** has release 1.2's function bit for bit, the `SATURATED` register included, now in the RTL itself, on a new full-layer layout. That layout carries 748 spare cells and 203 ties in 36 groups, so that the next change of the function can be made in the metal layers alone, and it keeps release 1.2's outline, ports, pins and pin order, which sign-off's frozen check holds against release 1.2's layout (runs/spare_base.rst). Its record run, `make signoff RECORD=1` on a build of commit 9dfea02, gave SIGNOFF PASS and wrote runs/signoff.csv, and a clean build of commit 0180940, whose flow is the same, wrote the same final DEF. The release run, `make signoff RELEASE=1` from a clean checkout of the commit that adds this record, had not finished when the record was committed. The pending list is empty.
+**Release 1.3** has release 1.2's function bit for bit, the `SATURATED` register included, now in the RTL itself, on a new full-layer layout. That layout carries 748 spare cells and 203 ties in 36 groups, so that the next change of the function can be made in the metal layers alone, and it keeps release 1.2's outline, ports, pins and pin order, which sign-off's frozen check holds against release 1.2's layout (runs/spare_base.rst). Its record run, `make signoff RECORD=1` on a build of commit 9dfea02, gave SIGNOFF PASS, every project check passing, and wrote runs/signoff.csv. A clean build of commit 0180940, whose flow is the same, wrote the same final DEF and hand-off set, file for file (runs/release_1_3.rst). The release run, `make signoff RELEASE=1` from a clean checkout of the commit that adds this record, had not finished when the record was committed. The pending list is empty.
 
 Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout of its own commit:
 
@@ -30,6 +30,7 @@ Release 1.3 figures (sign-off and the project's own checks on the layout of the 
 | port skew (sign-off's figure, the larger of the two clocks') | 0.5 ns clk, 0.6 ns s_axil_aclk | 0.176 ns (clk; s_axil_aclk 0.066 ns) | 0.374 ns (s_axil_aclk) |
 | stage balance | at most 1.5 ns (aim 0.7 ns) | 1.384 ns | 0.970 ns |
 | lane latency | 9 in every lane | 9 in every lane | |
+| idle power ratio, typical | at most 15% | 6.45% (estimate) | 6.26% |
 | static IR drop | 2% per rail | 0.046% | 0.040% |
 | tile time | at most 88,500 cycles | 88,064 | |
 | scan shift simulation | every chain at its length | 8 chains, 774 shifts | 8 chains, 788 shifts |
@@ -53,6 +54,7 @@ Open:
 - The Liberty views carry no on-chip variation, and the `.odb` databases of two builds differ from global routing on while their DEFs are the same (as in earlier releases).
 - The tie cells that scan stitching deletes were left as recorded.
 - No RTL clock enable in the sequencer.
+- The sign-off command proves surviving mutants equivalent under a CPU-time limit, which its patience setting does not lengthen. On a loaded machine the proof of one equivalent mutant was cut off in four whole runs, which then failed the 85% bar, so make signoff gives the command 8 of the 15 cores.
 
 ## Using the repository
 
