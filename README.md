@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), and the early sign-off run on the placed database. It took 7.4 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores (commit 6dde079).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), and the early sign-off run on the placed database. It took 10.9 minutes from an empty build folder in a clean clone with an empty HOME, on four cores (commit 92e3b35).
 
 `make signoff` builds the layout from a clean checkout (`make route`), runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`), then the project's own checks on the final layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record), and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
 
