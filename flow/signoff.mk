@@ -87,11 +87,11 @@ RECORD ?=
 RELEASE ?=
 
 # The mutant draw proves survivors equivalent under a CPU-time limit that
-# patience does not lengthen. In four whole runs on a loaded machine the
-# proof of u_finalize.increment_5 stuck at 1 was cut off (25 of 30 caught,
-# under the 85% bar), while the mutants check alone proved it. The command
-# therefore runs on fewer cores than the machine has.
-SIGNOFF_JOBS ?= 8
+# patience does not lengthen. The proof of u_finalize.increment_5 stuck at 1
+# was cut off in four whole runs on a loaded machine and once on 8 cores
+# (25 of 30 caught, under the 85% bar), and passed alone and on 4 cores, so
+# the command runs on 4.
+SIGNOFF_JOBS ?= 4
 
 # The spare check of every stage after the insertion runs first.
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(REPORTS)/spare_check.txt

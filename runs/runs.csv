@@ -31,3 +31,4 @@ release 1.3 base: routed repair by corner on sign-off's scaling (clean build),28
 release 1.3 base: two hold rounds with spares (clean build),f10a60c,GDS and full sign-off (parasitics fail on spare_grid23_tie_1; typical clock slew 0.154 ns at u_accum.hold_magnitude[3]_reg/CLK),,,,0,,,spare_base.rst
 release 1.3 base: SRAM cluster split and open-net stage (clean build of 6dde079 with the open-net stage of 50b885d run on it),50b885d,GDS and full sign-off (SIGNOFF FAIL on the record alone; stage balance 1.655 ns; clk register skew 0.934 ns; hand-off SDC check stops on the spare flops),+0.998,0,+0.060,0,0,581900,spare_base.rst
 release 1.3 layout: stage balance stage with the leaf gate buffer; record run (make signoff RECORD=1) on the working build of 9dfea02 and a clean build of 0180940 with the same final DEF,9dfea02,GDS and full sign-off (SIGNOFF PASS; stage balance 1.384 ns; clk register skew 0.455 ns),+1.291,0,+0.060,0,0,582098,spare_base.rst release_1_3.rst signoff.csv
+release 1.3: make signoff RELEASE=1 from a clean checkout (first sign-off on 8 cores failed the mutants bar when a proof was cut off; the second on 4 cores passed),461b6fd,GDS and full sign-off with --release (SIGNOFF PASS with record; same final DEF and hand-off set as the record build),+1.291,0,+0.060,0,0,582098,release_1_3.rst

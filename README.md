@@ -8,7 +8,7 @@ The picture is the routed layout of release 1.3, from the record build of commit
 
 ## Status
 
-**Release 1.3** has release 1.2's function bit for bit, the `SATURATED` register included, now in the RTL itself, on a new full-layer layout. That layout carries 748 spare cells and 203 ties in 36 groups, so that the next change of the function can be made in the metal layers alone, and it keeps release 1.2's outline, ports, pins and pin order, which sign-off's frozen check holds against release 1.2's layout (runs/spare_base.rst). Its record run, `make signoff RECORD=1` on a build of commit 9dfea02, gave SIGNOFF PASS, every project check passing, and wrote runs/signoff.csv. A clean build of commit 0180940, whose flow is the same, wrote the same final DEF and hand-off set, file for file (runs/release_1_3.rst). The release run, `make signoff RELEASE=1` from a clean checkout of the commit that adds this record, had not finished when the record was committed. The pending list is empty.
+**Release 1.3 is commit 461b6fd**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout of that commit gave SIGNOFF PASS with `--release` (30 passed, every figure equal to the record) on a layout whose final DEF and hand-off set are the record build's, and the project's own checks passed on it (runs/release_1_3.rst). It has release 1.2's function bit for bit, the `SATURATED` register included, now in the RTL itself, on a new full-layer layout. That layout carries 748 spare cells and 203 ties in 36 groups, so that the next change of the function can be made in the metal layers alone, and it keeps release 1.2's outline, ports, pins and pin order, which sign-off's frozen check holds against release 1.2's layout (runs/spare_base.rst). Its record run, `make signoff RECORD=1` on a build of commit 9dfea02, gave SIGNOFF PASS, every project check passing, and wrote runs/signoff.csv. A clean build of commit 0180940, whose flow is the same, wrote the same final DEF and hand-off set, file for file (runs/release_1_3.rst). The pending list is empty.
 
 Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout of its own commit:
 
@@ -18,7 +18,7 @@ Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout o
 | 1.1 | 41929e9 | power and area recovery on a new layout | runs/release_1_1.rst |
 | 1.2 | 2fcba28 | `SATURATED` added to release 1.1's layout as a functional ECO; its make signoff builds release 1.1's base and then the ECO | runs/release_1_2.rst |
 
-Release 1.3 figures (sign-off and the project's own checks on the layout of the record run of 9dfea02), with release 1.2's beside those that moved:
+Release 1.3 figures (sign-off and the project's own checks on the layout of the record run of 9dfea02, which the release run of 461b6fd rebuilt to the same DEF and gave the same sign-off figures), with release 1.2's beside those that moved:
 
 | figure | limit or target | release 1.3 | release 1.2 |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Open:
 - The Liberty views carry no on-chip variation, and the `.odb` databases of two builds differ from global routing on while their DEFs are the same (as in earlier releases).
 - The tie cells that scan stitching deletes were left as recorded.
 - No RTL clock enable in the sequencer.
-- The sign-off command proves surviving mutants equivalent under a CPU-time limit, which its patience setting does not lengthen. On a loaded machine the proof of one equivalent mutant was cut off in four whole runs, which then failed the 85% bar, so make signoff gives the command 8 of the 15 cores.
+- The sign-off command proves surviving mutants equivalent under a CPU-time limit, which its patience setting does not lengthen. The proof of one equivalent mutant was cut off in four whole runs on a loaded machine and in the first release run on 8 cores, each then failing the 85% bar at 25 of 30. The release run that passed gave the command 4 cores (`SIGNOFF_JOBS=4` on its command line), which is make signoff's default since.
 
 ## Using the repository
 
