@@ -211,6 +211,7 @@ test:
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
 	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \
+	$(MAKE) --no-print-directory eco-test || failed="$$failed eco-test"; \
 	mkdir -p $(LOGS); \
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) > $(LOGS)/signoff_early.log 2>&1; \
 	tail -n 15 $(LOGS)/signoff_early.log; \
@@ -228,6 +229,7 @@ placed-picture: $(REPORTS)/placed.png
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/views.mk
 

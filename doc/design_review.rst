@@ -264,3 +264,43 @@ These five cases concern release 1.3, a new base layout with release 1.2's funct
      - minor
      - The base's sign-off configuration has a ``[frozen]`` table with keep ports, pins, pin_order and outline, started from a DEF that holds only release 1.2's die, rows, SRAM macros and pins, written by ``flow/frozen_floorplan.py``. Sign-off refused a start with the die and pins alone, since it holds no cell and no core.
      - sign-off frozen on the release 1.3 layout
+
+Metal-only ECO review
+---------------------
+
+These five cases concern release 1.4, which adds the access-error flags of ``STATUS`` to release 1.3's layout on its spare cells, in the metal and via layers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - A frozen layers list that names the routed layers fails on every net that the change routes again ("new at x y"), and only an except entry for each net, which is a waiver, would pass it.
+     - serious
+     - The ECO's configuration lists only the layers that the change must not touch: TopVia1, TopMetal1, TopVia2 and TopMetal2. The nets routed again are counted by the check's nets_rerouted figure.
+     - the ECO's frozen check (signoff/daisy_dmas_eco.toml); the scratch trial's configuration with the routed layers listed (signoff/spare_trial_layers.toml, ``make spare-trial-layers``), seen to fail on the trial's nets
+   * - 37
+     - The bench's register model reads ``STATUS`` as ``BUSY`` alone and checks bits 31:1 for zero, so the runs that read ``STATUS`` after a refusal (registers, ready, core_reset, saturation) fail on the patched RTL, and with them the netlist runs and the mutant baseline.
+     - serious
+     - eco/tb.patch models both flags in the bench from the edges seen at the ports (set on each SLVERR, cleared by each checked ``STATUS`` read, the set winning on a shared edge) and narrows the zero check to bits 31:3. The interface's write outcome text says that a refused write changes no register but ``STATUS``.
+     - the twelve runs of the base on the patched RTL, and the twelve runs of the ECO's design file
+   * - 38
+     - A flag on a gated clock cluster loses a set or a clear on an edge where its leaf gate is closed, and shift mode opens every gate and hides it.
+     - serious
+     - The flags take their clock from a net whose path to the ``s_axil_aclk`` port crosses no clock gate: a spare ``sg13g2_buf_4`` on the ungated branch above the handshake clusters, as no ungated cluster with room lies within a cluster's span of the spares. The stage prints the path and fails on a gate in it, and the timing check reads the flags' clock slew at the typical corner.
+     - the ECO stage's clock path (runs/eco_error_flags.rst), the refused write held for 100 idle cycles before the ``STATUS`` read, equivalence, the clock report
+   * - 39
+     - Copying the new synthesis's cones cannot be built from the spares: the register file pack holds 9 logic cells of 6 kinds, and a minimal change on base nets needs more, so groups beyond the pack are needed.
+     - serious
+     - The change is a gate list on named base nets in the spare kinds only (eco/error_flags.txt), with 12 logic cells, a ``sg13g2_buf_4``, a delay cell and 2 flops from the register file pack and the group grid11. The stage finds each spare by query, fails where none of its kind is free within 250 um, and writes the change table (eco/change_table.txt).
+     - the change table against the spare group table (the ECO's spare check), equivalence, the antenna check of the rerouted nets
+   * - 40
+     - Per-flop queries on the unedited database overfill shared nets: both flags pick the same reset leaf with 7 loads (9 against the limit of 8), and the second restitch stops because the next flop's SCD no longer comes from the first one's Q.
+     - serious
+     - The flags are connected one at a time on the database as edited, a net never passes 8 loads after any edit, and they are stitched as one hop (previous flop, WRITE_ERROR, READ_ERROR, next flop).
+     - the stage's load check after each edit, sign-off's fanout check, the scan shift simulation with chain 7 at 242 flops

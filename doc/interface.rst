@@ -209,7 +209,7 @@ The register file sits in the ``s_axil_aclk`` domain. Addresses are byte address
      - R
      - 0
      - 
-     - bit 0 ``BUSY``
+     - bit 0 ``BUSY``; bit 1 ``WRITE_ERROR`` and bit 2 ``READ_ERROR``, sticky, cleared by a read of ``STATUS``; bits 31:3 read as 0
    * - 0x08
      - ``SIGNAL_COUNT``
      - RW
@@ -256,10 +256,19 @@ A pixel is counted in ``SATURATED`` when its rounded quotient in finalize lies o
 - A read whose AR handshake follows the edge at which ``BUSY`` reads clear returns the frame's exact count, which stays until the next START or reset.
 - The count reads 0 after either reset, alone or together.
 
+``WRITE_ERROR`` and ``READ_ERROR`` let the firmware see a refused access where the bus bridge in front of the block does not pass BRESP or RRESP on:
+
+- ``WRITE_ERROR`` (bit 1) is set at the edge at which BVALID rises with BRESP = SLVERR, for every refusal case of the write outcome table below, the core in reset included.
+- ``READ_ERROR`` (bit 2) is set at the edge of the AR handshake of a read that returns SLVERR, a read of an unmapped address.
+- Both are cleared at the edge of the AR handshake of a read of ``STATUS``, which returns their values from before that edge. Where a set and that clear fall on one edge, the set wins, so that no refusal is lost: the flag reads 1 at the next read of ``STATUS``.
+- Both read 0 after ``s_axil_aresetn``. ``rst_n`` alone leaves them as they are.
+- A write to ``STATUS`` is refused (SLVERR) and so sets ``WRITE_ERROR``; it clears nothing. A read of any other register, refused or not, clears nothing.
+- Bits 31:3 of ``STATUS`` read as 0.
+
 Write outcomes
 ~~~~~~~~~~~~~~
 
-A write is checked in this order, and the first rule that applies decides it. A refused write (SLVERR) changes nothing.
+A write is checked in this order, and the first rule that applies decides it. A refused write (SLVERR) changes no register but ``STATUS``, whose ``WRITE_ERROR`` it sets.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +301,7 @@ A write is checked in this order, and the first rule that applies decides it. A 
      - OKAY
      - value stored
 
-Reads always return OKAY on mapped addresses, also while ``BUSY`` is set.
+Reads always return OKAY on mapped addresses, also while ``BUSY`` is set. A read of an unmapped address returns 0 with SLVERR and sets ``READ_ERROR``.
 
 AXI4-Lite handshakes
 --------------------
@@ -354,4 +363,4 @@ Resets
      - aborted, ``BUSY`` clear
      - stream TREADY and pixel TVALID low; AXI4-Lite writes held off until two ``s_axil_aclk`` cycles after the core leaves reset, reads served
 
-After either reset the block is idle. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone). ``SATURATED`` reads 0 after either reset, because the count is cleared with the core.
+After either reset the block is idle. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone). ``SATURATED`` reads 0 after either reset, because the count is cleared with the core. ``WRITE_ERROR`` and ``READ_ERROR`` read 0 after ``s_axil_aresetn`` and keep their values through ``rst_n`` alone.

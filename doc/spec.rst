@@ -285,7 +285,7 @@ Four root-level gates (``dmas_clock_gate``, the kit's scan clock gate) sit near 
      - finalize, filter, pixel output register
      - a pixel is in finalize, the filter or the output register
 
-Each gate is enabled by its own unit's pending work, never by ``BUSY``. The sequencer, the stream handshake registers, the register file's control and the synchronizers stay ungated. Synthesis adds leaf gates for enabled registers. Every gate's test enable is driven by ``scan_en``, so every chain shifts through gated registers.
+Each gate is enabled by its own unit's pending work, never by ``BUSY``. The sequencer, the stream handshake registers, the register file's control and the synchronizers stay ungated. So do the two access-error flags of ``STATUS`` (``WRITE_ERROR`` and ``READ_ERROR``): each is set by one event and cleared by another, either of which can fall on any edge, and a flag behind a leaf gate of the register file, whose coefficient and configuration gates open only on their own accepted write, would miss a refusal or a clear on an edge where its gate is closed. Shift mode opens every gate and would not show it. Synthesis adds leaf gates for enabled registers. Every gate's test enable is driven by ``scan_en``, so every chain shifts through gated registers.
 
 The block is idle when it is configured and started, waiting for a tile with both input streams empty and nothing left to drain. Only the clock network above the gates and the ungated part below the root toggle then: the trunk, the four root gates and their buffers, the root buffer of the ungated registers with its taps, branch and delay buffers, the ``s_axil_aclk`` tree, and the ungated control registers. The idle standard-cell power must stay within 15% of the figure for the sustained workload.
 
@@ -420,6 +420,19 @@ The layout carries spare cells, so that a later change of the function can be ma
 - After the last hold round, a net that the extraction reads as open is routed again. The extraction binds each pin to one point of the wire, so a route that joins two parts of a net through a pin's own shape passes LVS but leaves the parts apart in the SPEF. Where a spare tie drives such a net, the pins apart from the tie move to the nearest tie of the same group with room, or to a new tie of the group at the centre of those pins when every tie holds 8.
 - Spare gates are ``dont_touch``. Spare flops are not, because the tree builder stops on a ``dont_touch`` flop. A check on every stage's database after the insertion fails on a spare that is missing or has lost its ``dont_touch``.
 - A metal-only change that uses a spare flop takes its pins off their ties (the ties stay), connects its clock pin to a cluster net with fewer than 8 loads or to a spare ``sg13g2_buf_4`` as a new cluster, its reset to a leaf of its domain's reset tree, and restitches its chain: SCD from the previous flop's Q, the next flop's SCD from its Q and SCE from a ``scan_en`` branch.
+
+Access-error flags by metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``WRITE_ERROR`` and ``READ_ERROR`` to ``STATUS`` on release 1.3's layout, in the metal and via layers up to Metal5 alone, so the chip keeps release 1.3's base layers. The RTL and bench changes are patches (eco/rtl.patch, eco/model.patch, eco/tb.patch) applied to a copy, and the layout change is a gate list on named nets of the base netlist (eco/error_flags.txt):
+
+- The ``STATUS`` word decode comes from two nets of the base's read multiplexer, one low for word addresses 0 to 3 and one high where ``araddr[3:2]`` is 01. The clear is that decode with the AR handshake.
+- ``WRITE_ERROR`` is set from the inverse of the write strobe and the accepted-write net, which together give a write completed with SLVERR. ``READ_ERROR`` is set from the AR handshake and the D input of ``s_axil_rresp[1]``.
+- Bits 2:1 of the old read value are 0 for ``STATUS``, so the flags are gated onto ``s_axil_rdata[2:1]`` by the decode, ahead of the read-data registers.
+- The change takes 12 logic gates, a ``sg13g2_buf_4``, a delay cell and 2 flops from the register file pack and the standard group beside it (grid11). A spare is taken only where one of its kind is free within 250 um of the centre of the pins that it joins.
+- The flags stay off the leaf gates (see Clock gating). No ungated register cluster with room lies within a cluster's span of the spare flops, so a spare ``sg13g2_buf_4`` beside them forms a new cluster on the ungated branch of the ``s_axil_aclk`` tree above the handshake clusters. The flags are therefore clocked about 0.4 ns ahead of the registers around them at the fast corner, and the next flop of chain 7 takes its SCD through a spare delay cell.
+- The flags are connected one at a time on the database as edited, so no net passes 8 loads, and are stitched into chain 7 as one hop, which makes that chain 242 flops long.
+- Only the nets whose pins changed are routed again. A base net that only gains a pin keeps its wire and gets a branch. The router may move a neighbouring wire where a spare's output pin has no access without it, and those nets are listed with the change.
 
 Power grid
 ----------

@@ -14,7 +14,7 @@ SCAN_SIM_MODELS := $(STD_MODELS)/sg13g2_stdcell.v $(STD_MODELS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan_stitch cts spares spare-check spare-check-cases open-nets-cases spare-trial global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
+.PHONY: spare-trial-layers scan_stitch cts spares spare-check spare-check-cases open-nets-cases spare-trial global_route detail_route repair hold fill final_timing gds route scan-sim scan-sim-cases clock-report clock-report-cases
 
 # SCAN STITCHING
 # The stamps below hash the database before each stage, so a new detailed
@@ -208,6 +208,11 @@ spare-trial: $(BUILD)/final.gds
 	@status=0; signoff run signoff/spare_trial.toml --only frozen,antenna --out build/signoff_trial || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(TRIAL)/final.odb CLOCK_SPEF=$(TRIAL)/final.spef CHECK_BUILD=$(TRIAL) || status=1; \
 	exit $$status
+
+# A frozen layers list that names the routed layers must fail on the nets
+# that the trial routed again.
+spare-trial-layers:
+	$(call fails,spare_trial_layers,signoff run signoff/spare_trial_layers.toml --only frozen --out build/signoff_trial_layers,new at)
 
 # POWER GRID PICTURE
 grid-picture: $(BUILD)/final.gds

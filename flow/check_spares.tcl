@@ -33,8 +33,27 @@ if {![llength $places]} {
   exit 1
 }
 
+# SPARES IN USE
+# A change table names the spares that a metal-only change took, with the
+# nets that each pin joined. Those must hold exactly these connections.
+set used [dict create]
+if {[info exists ::env(CHANGE)]} {
+  set stream [open $::env(CHANGE)]
+  foreach line [split [read $stream] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[string match #* $line] || [llength $fields] < 5 || [lindex $fields 0] eq "element" || [lindex $fields 1] eq "moved_pin"} continue
+    dict set used [lindex $fields 2] [lrange $fields 4 end]
+  }
+  close $stream
+  if {![dict size $used]} {
+    puts "FAIL: no spare in $::env(CHANGE)"
+    exit 1
+  }
+}
+
 # SPARES IN THE DATABASE
 set found 0
+set in_use 0
 set ties 0
 set added 0
 foreach inst [$block getInsts] {
@@ -66,6 +85,19 @@ foreach inst [$block getInsts] {
   if {$flop == [$inst isDoNotTouch]} {
     lappend faults "$name has dont_touch [expr {[$inst isDoNotTouch] ? "set" : "unset"}]"
   }
+  if {[dict exists $used $name]} {
+    foreach pair [dict get $used $name] {
+      lassign [split $pair =] pin wanted
+      set term [$inst findITerm $pin]
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $wanted as the change table gives"
+      }
+    }
+    dict unset used $name
+    incr in_use
+    continue
+  }
   foreach term [$inst getITerms] {
     set mterm [$term getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -84,6 +116,9 @@ foreach inst [$block getInsts] {
 }
 foreach name [dict keys $expected] {
   lappend faults "$name is missing"
+}
+foreach name [dict keys $used] {
+  lappend faults "$name of the change table is not a spare of the group table"
 }
 
 # DISTANCE
@@ -128,4 +163,7 @@ if {[llength $faults]} {
   puts "FAIL: [llength $faults] spare faults"
   exit 1
 }
-puts "PASS: every spare of the group table is in place, tied and open as inserted"
+if {[info exists ::env(CHANGE)]} {
+  puts "used by the change: $in_use spares, each on the nets of the change table"
+}
+puts "PASS: every spare of the group table is in place, tied and open as inserted[expr {$in_use ? ", but for the $in_use that the change table names" : ""}]"

@@ -40,7 +40,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--make", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--configuration", action="append", required=True)
+    parser.add_argument("--configuration", action="append", required=True,
+                        help="a configuration, or CONFIGURATION:TARGET to make TARGET before its run")
     parser.add_argument("--build", required=True, help="build folder of the layout under the own checks")
     parser.add_argument("--final-odb", required=True)
     parser.add_argument("--final-netlist", required=True)
@@ -53,6 +54,8 @@ def main():
     parser.add_argument("--record", action="store_true")
     parser.add_argument("--release", action="store_true")
     parser.add_argument("--jobs", type=int, help="cores that the sign-off command may use")
+    parser.add_argument("--signoff-run", default="build/signoff/daisy_dmas", help="sign-off run of the layout under the own checks")
+    parser.add_argument("--eco", action="store_true", help="add the checks of a metal-only change")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     logs = build / "logs"
@@ -61,7 +64,14 @@ def main():
 
     # SIGN-OFF COMMAND
     verdicts = []
-    for configuration in arguments.configuration:
+    for entry in arguments.configuration:
+        configuration, _, target = entry.partition(":")
+        if target:
+            status, seconds, lines = run([*make, target], logs / f"make_{target}.log")
+            print(f"make {target}: exit {status}, {seconds:.0f} s")
+            if status != 0:
+                verdicts.append((f"make {target}", "FAIL", seconds, last(lines, r"failed|FAIL|Error") or "failed"))
+                continue
         command = ["signoff", "run", configuration]
         if arguments.jobs:
             command += ["-j", str(arguments.jobs)]
@@ -98,13 +108,19 @@ def main():
         ("clock-report", "clock_report", [f"CLOCK_DB={arguments.final_odb}", f"CLOCK_SPEF={arguments.final_spef}"],
          [r"^(PASS|FAIL)"]),
         ("correlation", "correlation",
-         [f"CORRELATION_DB={arguments.final_odb}", f"CORRELATION_SPEF={arguments.final_spef}"],
+         [f"CORRELATION_DB={arguments.final_odb}", f"CORRELATION_SPEF={arguments.final_spef}",
+          f"SIGNOFF_RUN={arguments.signoff_run}"],
          [r"^largest difference", r"^FAIL:"]),
         ("floorplan-check", "floorplan", [f"FLOORPLAN_DB={arguments.final_odb}"], [r"^FAIL:", r"^flops"]),
         ("handoff", "handoff", [f"HANDOFF_BUILD={build}"], [r"^PASS: \d+ files", r"^FAIL:", r"failed, see"]),
         # The 512-tile frame runs on the RTL, since its streams come from files
         ("frame-bench", "frame_bench", [f"FRAME_SOURCES={sources}"], [r"^FRAME (PASS|FAIL)"]),
     ]
+    if arguments.eco:
+        checks += [
+            ("eco-timing", "eco_timing", [], [r"^(slow|fast|typ): (PASS|FAIL)", r"FAIL"]),
+            ("eco-margins", "eco_margins", [], [r"largest difference", r"^FAIL"]),
+        ]
     rows = []
     for target, key, variables, patterns in checks:
         status, seconds, lines = run([*make, target, f"CHECK_BUILD={build}", *variables], logs / f"own_{key}.log")

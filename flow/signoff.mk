@@ -93,13 +93,16 @@ RELEASE ?=
 # the command runs on 4.
 SIGNOFF_JOBS ?= 4
 
-# The spare check of every stage after the insertion runs first.
+# The base is built and judged first, with the spare check of every stage
+# after the insertion. The ECO is then made on it and judged by its own
+# configuration, and the own checks run on the ECO layout.
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(BUILD)/1_synth.v $(REPORTS)/spare_check.txt
-	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(REPORTS)/own_checks.txt \
-	  --configuration signoff/$(DESIGN).toml \
-	  --build $(BUILD) --final-odb $(FINAL_ODB) --final-netlist $(FINAL_NETLIST) --final-spef $(BUILD)/final.spef \
-	  --synth-netlist $(BUILD)/1_synth.v --scan-chains $(REPORTS)/scan_chains.txt \
-	  --design design.json --sources . --clone-record $(REPORTS)/clone_record.txt \
+	@python3 flow/own_signoff.py --make "$(OWN_MAKE)" --summary $(ECO_REPORTS)/own_checks.txt \
+	  --configuration signoff/$(DESIGN).toml --configuration signoff/$(DESIGN)_eco.toml:eco \
+	  --build $(ECO) --final-odb $(ECO_FINAL_ODB) --final-netlist $(ECO)/final.v --final-spef $(ECO)/final.spef \
+	  --synth-netlist $(ECO)/1_synth.v --scan-chains $(ECO_REPORTS)/scan_chains.txt \
+	  --design eco/design.json --sources $(ECO_SRC) --clone-record $(REPORTS)/clone_record.txt \
+	  --signoff-run build/signoff/$(DESIGN)_eco --eco \
 	  --jobs $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # PLANTED FAULTS
@@ -119,7 +122,7 @@ CORRELATION = python3 flow/correlation.py --odb $(CORRELATION_DB) --spef $(CORRE
   --sdc "constraints/$(DESIGN).{mode}.sdc" --openroad "$(PINNED)"
 
 correlation:
-	@$(CORRELATION) --signoff $(SIGNOFF_RUN) --work $(BUILD)/correlation --output $(REPORTS)/correlation.txt
+	@$(CORRELATION) --signoff $(SIGNOFF_RUN) --work $(CHECK_BUILD)/correlation --output $(CHECK_REPORTS)/correlation.txt
 
 correlation-cases:
 	$(call fails,correlation_worst_slack,python3 tests/cases/correlation_worst_slack.py $(SIGNOFF_RUN) $(CASES)/correlation_worst_slack && $(CORRELATION) --signoff $(CASES)/correlation_worst_slack --work $(CASES)/correlation_worst_slack/work --output $(CASES)/correlation_worst_slack.txt,1 of 32 paths differ by more than 50 ps)
