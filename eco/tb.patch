@@ -458,23 +458,88 @@
    // TEST: FRAME AT THE TILE LIMIT
    localparam int PIXEL_LATENCY = 36;
    localparam int FIRST_PIXEL_LATENCY = 37;   // first frame after a reset
-@@ -2823,6 +3236,7 @@
+@@ -2821,8 +3234,56 @@
+     $finish(0);
+   endtask
  
++  // BENCH DEFAULTS
++  // A second test starts from the settings of a run of its own, with frame numbers from 0 and its
++  // draws from the run's seed, so it repeats that test run alone with the same seed. Clearing the
++  // probes does not withdraw a spare beat already offered, so a reset pulse must follow.
++  task automatic bench_defaults();
++    test_random = scramble(run_seed ^ 32'h0101_0101);
++    sample_random = scramble(run_seed ^ 32'h0202_0202);
++    delay_random = scramble(run_seed ^ 32'h0303_0303);
++    pixel_random = scramble(run_seed ^ 32'h0404_0404);
++    axil_random = scramble(run_seed ^ 32'h0505_0505);
++
++    // Frame tables
++    frames_defined = 0;
++    frames_queued = 0;
++    pixels_defined = 0;
++    count_frame = -1;
++    for (int i = 0; i < MAX_FRAMES; i++) frame_start_issued[i] = 1'b0;
++    for (int i = 0; i < PASS_RING; i++) begin
++      beat_end_key[i] = -1;
++      word_end_key[i] = -1;
++    end
++    for (int i = 0; i < MAX_TILES; i++) begin
++      tile_first_cycle[i] = 0;
++      tile_first_time[i] = 0.0;
++    end
++    next_case_set = 0;
++    next_case_step = 1;
++    next_case_limit = TILE_PIXELS;
++
++    // Stream and channel settings
++    sample_probe = 1'b0;
++    delay_probe = 1'b0;
++    sample_hold = 1'b0;
++    delay_hold = 1'b0;
++    sample_gap_percent = 0;
++    delay_gap_percent = 0;
++    sample_stalls = 0;
++    delay_stalls = 0;
++    pixel_ready_percent = 100;
++    pixel_ready_hold = 1'b0;
++    b_ready_percent = 100;
++    r_ready_percent = 100;
++    count_after_start = 1'b0;
++    latency_watch = 1'b0;
++    model_watch = 1'b0;
++  endtask
++
    // WATCHDOG
    longint watchdog_cycles = 400000;
 +  string then_name;
  
    initial begin
      @(clk_drive);
-@@ -2837,6 +3251,7 @@
+@@ -2837,21 +3298,9 @@
      int seed;
      seed = 1;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 +    if (!$value$plusargs("then=%s", then_name)) then_name = "";
      if ($value$plusargs("seed=%d", seed)) run_seed = 32'(seed);
-     test_random = scramble(run_seed ^ 32'h0101_0101);
-     sample_random = scramble(run_seed ^ 32'h0202_0202);
-@@ -2866,8 +3281,15 @@
+-    test_random = scramble(run_seed ^ 32'h0101_0101);
+-    sample_random = scramble(run_seed ^ 32'h0202_0202);
+-    delay_random = scramble(run_seed ^ 32'h0303_0303);
+-    pixel_random = scramble(run_seed ^ 32'h0404_0404);
+-    axil_random = scramble(run_seed ^ 32'h0505_0505);
+-    for (int i = 0; i < MAX_FRAMES; i++) frame_start_issued[i] = 1'b0;
+-    for (int i = 0; i < PASS_RING; i++) begin
+-      beat_end_key[i] = -1;
+-      word_end_key[i] = -1;
+-    end
+-    for (int i = 0; i < MAX_TILES; i++) begin
+-      tile_first_cycle[i] = 0;
+-      tile_first_time[i] = 0.0;
+-    end
++    bench_defaults();
+     shadow_defaults();
+     build_root_table();
+     build_case_tables();
+@@ -2866,8 +3315,15 @@
        "frame": watchdog_cycles = 620000;
        "saturation": watchdog_cycles = 700000;
        "saturation_resets": watchdog_cycles = 200000;
@@ -490,7 +555,7 @@
      if (test_name != "both_resets") power_up_reset();
      case (test_name)
        "workload": test_workload();
-@@ -2883,8 +3305,25 @@
+@@ -2883,8 +3339,25 @@
        "frame": test_frame();
        "saturation": test_saturation();
        "saturation_resets": test_saturation_resets();
@@ -501,10 +566,10 @@
 +
 +    // SECOND TEST
 +    // The bench holds twelve runs, so the flag tests follow two of them, each
-+    // after a pulse of both resets, which also drops the bench's traffic and
-+    // frame state.
++    // from the bench defaults and after a pulse of both resets.
 +    if (then_name != "") begin
 +      $display("then %s", then_name);
++      bench_defaults();
 +      pulse_resets(1'b1, 1'b1, 4, 2);
 +      wait_clk(24);
 +      case (then_name)

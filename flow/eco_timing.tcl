@@ -75,6 +75,39 @@ set pins [lsearch -all -inline -not [concat {*}$pins] {}]
 
 set failures {}
 
+# CLOCKED BY THE CHANGE
+# Registers whose clock passes a rerouted net, found through the tree's
+# buffers and clock gates. A path that they launch or capture passes through the change too.
+set clocked {}
+set pending [lmap name $nets {$block findNet $name}]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+      set driven [[$inst findITerm X] getNet]
+      if {$driven ne "NULL"} {
+        lappend pending $driven
+      }
+    } elseif {$pin eq "CLK" && [string match sg13g2_*lgcp* $master]} {
+      set driven [[$inst findITerm GCLK] getNet]
+      if {$driven ne "NULL"} {
+        lappend pending $driven
+      }
+    } elseif {$pin eq "CLK" && [string match sg13g2_*df* $master]} {
+      lappend clocked [$inst getName]
+    }
+  }
+}
+puts "registers clocked through a rerouted net: [llength $clocked]"
+
 # ENDPOINT SLACKS
 # Every endpoint's worst slack, for the comparison with the base, and the
 # endpoints of paths through the change, which the comparison leaves out.
@@ -98,6 +131,13 @@ if {$corner ne "typ"} {
       lappend failures "the worst $delay slack through the change, $worst ns, is under $bound ns"
     }
     report_checks -path_delay $delay -through $pins -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $output.path
+  }
+  if {[llength $clocked]} {
+    set registers [lmap name $clocked {get_cells $name}]
+    report_checks -path_delay $delay -from $registers -group_path_count 100000 -endpoint_path_count 1 -format end -digits 4 \
+      >> $output.through
+    report_checks -path_delay $delay -to [get_pins -of_objects $registers -filter "direction == input"] -group_path_count 100000 \
+      -endpoint_path_count 1 -format end -digits 4 >> $output.through
   }
 }
 
