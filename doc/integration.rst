@@ -296,7 +296,7 @@ The register file is specified in the interface notes (Daisy-DMAS interface, Reg
      - ``CONTROL`` (bit 0 ``START``)
      - W
    * - 0x04
-     - ``STATUS`` (bit 0 ``BUSY``)
+     - ``STATUS`` (bit 0 ``BUSY``, bit 1 ``WRITE_ERROR``, bit 2 ``READ_ERROR``, release 1.4)
      - R
    * - 0x08
      - ``SIGNAL_COUNT``
@@ -316,6 +316,8 @@ The register file is specified in the interface notes (Daisy-DMAS interface, Reg
    * - 0x20 to 0x3C
      - ``COEF0`` to ``COEF7``
      - RW
+
+The bus bridge in front of the block does not pass BRESP or RRESP on, so from release 1.4 the firmware sees a refused access in ``STATUS``. ``WRITE_ERROR`` is set by every write answered SLVERR (an unmapped or read-only address, a partial strobe, the core in reset, a write while ``BUSY``, a value out of range) and ``READ_ERROR`` by every read of an unmapped address. Both stay set until the next read of ``STATUS``, which returns them and clears them. A refusal on the same edge as that read is kept for the read after it. Both are cleared by ``s_axil_aresetn`` and kept through ``rst_n`` alone. A driver that checks a sequence of writes can therefore write them all and then read ``STATUS`` once; a read of ``STATUS`` for ``BUSY`` alone also clears the flags, so a driver that polls ``BUSY`` should keep the two bits that it reads.
 
 Scan
 ----
@@ -388,6 +390,8 @@ Spare cells
 -----------
 
 The layout holds 748 spare cells in 36 groups under the ``spare_`` prefix, for a later change of the function in the metal layers alone (Daisy-DMAS specification, Spare cells). Their inputs are tied low to 203 ``spare_*_tielo_*`` cells and their outputs are open, so they draw only leakage. The 100 spare flops have their clock pins tied, and a chip-level ``check_setup`` lists their CLK pins as unclocked. They are on no scan chain and no clock tree. The group table (name, place, cells) is runs/spare_groups.txt.
+
+Release 1.4 uses 16 of them for the ``STATUS`` flags (eco/change_table.txt): 12 logic gates, a ``sg13g2_buf_4``, a delay cell and the 2 flags, from the register file pack and the group grid11. It differs from release 1.3 in Metal1 to Metal5 and Via1 to Via4 alone: every cell and its place, the fill, the pins, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's, which sign-off's frozen check holds. The flags are on chain 7, between ``s_axil_rdata[12]_reg`` and ``s_axil_rdata[8]_reg``, which makes that chain 242 flops long; a pattern set for release 1.3 needs the two bits added. The chip's timing views and SPEF of release 1.4 replace release 1.3's, since 37 nets were routed or given branches and the router moved 5 neighbouring wires.
 
 Timing exceptions
 -----------------
