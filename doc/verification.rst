@@ -133,6 +133,42 @@ Release 1.3 carries the same RTL in its sources, and the base's draw caught 26 o
 
 The mutant check simulates the RTL as Yosys reads it, without delays. On release 1.1's RTL, ``test=both_resets`` from a random start state fails there at seed 13 of the seeds 7 to 14 (every pixel of the first tile carries the next pixel's TUSER) and passes on the RTL as written at all eight. The kit's model of the latch-based clock gating cell races without its delays. The count's registers move the random start state of seed 7 onto such a case, so the configuration keeps ``dmas_clock_gate``, which holds no logic but the cell, out of the mutant draw and simulates it as written.
 
+STATUS flags (release 1.4)
+--------------------------
+
+Release 1.4's bench is the base's with eco/tb.patch, and runs on the patched copy of the RTL (``build/eco/src``). Its register model follows both flags from the edges seen at the ports: a write response with SLVERR sets ``WRITE_ERROR`` at the edge at which BVALID rose, an AR handshake at an unmapped address sets ``READ_ERROR``, and an AR handshake at ``STATUS`` saves both for that read's check and clears them, after any set of the same edge. ``s_axil_aresetn`` clears them and ``rst_n`` does not. Every checked ``STATUS`` read compares bits 2:1 with the model and bits 31:3 with 0. The model follows the port edges, so no check accepts either value in overlapping traffic.
+
+The sign-off command allows twelve bench runs, and the base has twelve, so the two flag tests run as the second test of two of them (``+then``), after a pulse of both resets and ``bench_defaults()``, which resets the bench's probes, frame table, ready rates and random streams to where a run starts:
+
+- ``+test=registers +seed=8 +then=error_flags``: every refusal case of the write outcome table (unmapped addresses, ``STATUS``, ``SATURATED``, partial strobes, values out of range, writes while ``BUSY``), each followed by reads of other registers, which clear nothing, and by two ``STATUS`` reads (set, then clear); unmapped reads with a ``STATUS`` read at once after; a refused write held with BREADY low, which shows the set at BVALID's rise; a refused write and a ``STATUS`` read at 21 combinations of channel delays, 3 of which put BVALID's rise on the read's AR edge, where the flag must stay set for the next read (the run fails if none does); the flags held through 100 and 101 idle cycles; refusals while ``BUSY``; and the flags read between tiles of the sustained workload's frame.
+- ``+test=register_reset +seed=6 +then=error_flag_resets``: ``rst_n`` alone (4 cycles), ``s_axil_aresetn`` alone (2) and both, idle with both flags set and in mid-frame with refused traffic, each followed by an access in the first cycle after it; ``rst_n`` at 20 places of a write, 4 of which are refused as the core is in reset; ``s_axil_aresetn`` at 12 places of a refused write.
+
+The model gains ``StatusFlags``, a cycle model of the flags, with 23 tests (eco/model.patch). On the unpatched RTL the patched bench fails the registers, ready, core_reset and saturation runs, each at its first ``STATUS`` read after a refusal; on the patched RTL the frozen bench fails the same runs.
+
+``make bad-flags`` plants five faults in the patched RTL, and each fails a run of the registers, register_reset, ready and saturation runs (build/eco/bad_flags):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - a set lost on the edge of a ``STATUS`` read's clear
+     - registers (error_flags)
+   * - a read of ``COEF1`` (0x24) clears the flags, address bits 7:5 not decoded
+     - registers (error_flags)
+   * - an OKAY write response sets ``WRITE_ERROR``
+     - all four
+   * - the flags cleared with the core, as ``BUSY`` is
+     - register_reset (error_flag_resets)
+   * - the flags updated only where the read-data register or a configuration register takes a value, as behind a leaf gate
+     - all four
+
+Weaknesses:
+
+- Two faults are caught by one run each, the lost set by the 3 sweep points that share an edge. A change in the write channel's timing could move them; the run then fails with its own message, so the hole would be seen.
+- A ``READ_ERROR`` set cannot share an edge with a ``STATUS`` read's clear, since one read is taken at a time, so a clear that beat the set would not be seen at the ports.
+- An enable of every write taken, refused or not, or every AR handshake would update the flags on every edge that can change them, and is equivalent at the ports. The gated-clock case is therefore covered at the layout, by the stage's clock path and by equivalence, and not by the bench.
+
 Not checked by the bench
 ------------------------
 

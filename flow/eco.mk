@@ -14,7 +14,7 @@ ECO_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*'
 # The patched RTL is listed when a recipe runs, after the copy exists.
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
-.PHONY: eco-src eco-synth eco eco_flags eco_fill eco_gds eco-timing eco-margins eco-spare-check eco-test bad-flags clean-eco
+.PHONY: eco-src eco-synth eco eco_flags eco_fill eco_gds eco-timing eco-margins eco-spare-check eco-test eco-cases bad-flags clean-eco
 
 # PATCHED SOURCES
 # The copy is patched in a folder of its own and takes its place only when
@@ -148,3 +148,17 @@ bad-flags: $(ECO_SRC)/patched.txt
 eco-test: $(ECO_SRC)/patched.txt
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/ci_signoff_eco
+
+# BAD INPUTS
+# The spare check without the change table and with a wrong net in it, the
+# bound on hold through the change, the stage with a reach that no spare
+# meets, and the margin comparison of the base against itself, which passes.
+ECO_CASES := $(ECO)/cases
+
+eco-cases: $(ECO_FINAL_ODB)
+	@mkdir -p $(ECO_CASES)
+	$(call fails,eco_spare_untabled,INPUT=$(ECO_FINAL_ODB) SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl,is not tied by a spare tie)
+	$(call fails,eco_spare_wrong_net,sed 's/D=eco_write_error_next/D=eco_read_error_next/' $(ECO_REPORTS)/eco_change_table.txt > $(ECO_CASES)/change_table.txt && INPUT=$(ECO_FINAL_ODB) SPARE_GROUPS=$(REPORTS)/spare_groups.txt CHANGE=$(ECO_CASES)/change_table.txt $(PINNED) flow/check_spares.tcl,not eco_read_error_next as the change table gives)
+	$(call fails,eco_timing_hold_bound,($(subst $(ECO_TIMING)/eco_fast,$(ECO_CASES)/hold_bound,$(subst HOLD_MIN=$(ECO_HOLD_MIN),HOLD_MIN=0.5,$(call eco_corner,$(ECO_FINAL_ODB),$(ECO)/final.spef,fast,eco,CHANGE=$(ECO_REPORTS)/eco_change_table.txt REROUTED=$(ECO_REPORTS)/eco_rerouted.txt))); status=$$?; cat $(ECO_CASES)/hold_bound.log; exit $$status),is under 0.5 ns)
+	$(call fails,eco_flags_reach,$(ROUTER_PYTHON) flow/eco_flags.py --odb $(BUILD)/final.odb --gates $(ECO_GATES) --order $(REPORTS)/scan_order.txt --chains $(REPORTS)/scan_chains.txt --reports $(ECO_CASES)/reach --reach 10 --output $(ECO_CASES)/reach.odb,no free spare inv_1 within 10 um)
+	$(call passes,eco_margins_same,python3 flow/eco_compare.py --base $(ECO_TIMING)/base_slow.endpoints --eco $(ECO_TIMING)/base_slow.endpoints --through $(ECO_TIMING)/eco_slow.through --name base,largest difference away from the change 0.0 ps)

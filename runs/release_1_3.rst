@@ -6,7 +6,7 @@ Release 1.3 is release 1.2's function on a new full-layer layout with spare cell
 Builds
 ------
 
-The flow of release 1.3 is that of commit 0180940. Commit 9dfea02 changed only the number of cores that make signoff gives the sign-off command, and the commits after it only documents and records. These builds wrote the same final DEF (sha256 ``e701fbd3...``):
+The flow of release 1.3 is that of commit 0180940. Commit 9dfea02 changed only the number of cores that make signoff gives the sign-off command, and the commits after it only documents and records. These builds wrote the same final DEF (sha256 ``7c49f376...``; an earlier version of this record gave ``e701fbd3...``, which is the sha256 of no DEF of these builds, as the three final DEFs were read again for release 1.4):
 
 - a clean clone of 0180940 with an empty build folder (``taskset -c 7-14 make signoff RECORD=1 FLOW_CPUS=11-14 ROUTE_CPUS=7-14``, stopped once its layout was built, then ``make handoff``);
 - the release run's clean clone of 461b6fd (below);
@@ -60,7 +60,7 @@ and wrote runs/signoff.csv. Four earlier whole runs on the same layout, with the
 Release run
 -----------
 
-Commit 461b6fd was cloned from the working repository into an empty folder and built with ``taskset -c 4-14 make signoff RELEASE=1 FLOW_CPUS=11-14 ROUTE_CPUS=4-11``. The flow took about 70 minutes and wrote the record build's final DEF (``e701fbd3...``). Its sign-off, on 8 cores, failed the mutants check alone:
+Commit 461b6fd was cloned from the working repository into an empty folder and built with ``taskset -c 4-14 make signoff RELEASE=1 FLOW_CPUS=11-14 ROUTE_CPUS=4-11``. The flow took about 70 minutes and wrote the record build's final DEF (``7c49f376...``). Its sign-off, on 8 cores, failed the mutants check alone:
 
 .. code-block:: text
 
