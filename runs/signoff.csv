@@ -26,16 +26,16 @@ daisy_dmas_eco,bench_idle_end_ns,12265
 daisy_dmas_eco,bench_idle_start_ns,2265
 daisy_dmas_eco,bench_single_pass_tile_cycles,1024
 daisy_dmas_eco,bench_tile_cycles,88064
-daisy_dmas_eco,cell_area_um2,565919
+daisy_dmas_eco,cell_area_um2,582098
 daisy_dmas_eco,core_area_um2,4.06338e+06
 daisy_dmas_eco,die_area_um2,4.27172e+06
-daisy_dmas_eco,excepted_endpoints,1344
+daisy_dmas_eco,excepted_endpoints,1350
 daisy_dmas_eco,exceptions,12
-daisy_dmas_eco,hold_slack_ns,0.062371
+daisy_dmas_eco,hold_slack_ns,0.060133
 daisy_dmas_eco,max_delays_ns,10
 daisy_dmas_eco,period_ns,10
-daisy_dmas_eco,power_mw,63.4937
-daisy_dmas_eco,setup_slack_ns,1.12564
-daisy_dmas_eco,synth_cells,18945
-daisy_dmas_eco,timed_endpoints,23386
-daisy_dmas_eco,wire_length_um,1.8132e+06
+daisy_dmas_eco,power_mw,63.3653
+daisy_dmas_eco,setup_slack_ns,1.29127
+daisy_dmas_eco,synth_cells,18897
+daisy_dmas_eco,timed_endpoints,23403
+daisy_dmas_eco,wire_length_um,1.80789e+06
