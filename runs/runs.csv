@@ -32,3 +32,6 @@ release 1.3 base: two hold rounds with spares (clean build),f10a60c,GDS and full
 release 1.3 base: SRAM cluster split and open-net stage (clean build of 6dde079 with the open-net stage of 50b885d run on it),50b885d,GDS and full sign-off (SIGNOFF FAIL on the record alone; stage balance 1.655 ns; clk register skew 0.934 ns; hand-off SDC check stops on the spare flops),+0.998,0,+0.060,0,0,581900,spare_base.rst
 release 1.3 layout: stage balance stage with the leaf gate buffer; record run (make signoff RECORD=1) on the working build of 9dfea02 and a clean build of 0180940 with the same final DEF,9dfea02,GDS and full sign-off (SIGNOFF PASS; stage balance 1.384 ns; clk register skew 0.455 ns),+1.291,0,+0.060,0,0,582098,spare_base.rst release_1_3.rst signoff.csv
 release 1.3: make signoff RELEASE=1 from a clean checkout (first sign-off on 8 cores failed the mutants bar when a proof was cut off; the second on 4 cores passed),461b6fd,GDS and full sign-off with --release (SIGNOFF PASS with record; same final DEF and hand-off set as the record build),+1.291,0,+0.060,0,0,582098,release_1_3.rst
+release 1.4 ECO: gate list with the flags on grid11's MUX2 and every other wire held as special nets (working build),d720bdb,detailed routing (4 shorts at spare outputs under other nets' Metal2; 8 and 18 after releasing the blockers; router crash in updateDbAccessPoints without its pin access step),,,,,,,eco_error_flags.rst
+release 1.4 ECO: first sign-off of the change without the scan hop delay cell (working build),d720bdb,full sign-off (SIGNOFF FAIL: hold -0.043 ns fast on READ_ERROR to s_axil_rdata[8]_reg/SCD; frozen 9 of 9),,,-0.043,,0,582098,eco_error_flags.rst
+release 1.4 ECO: record of the change (signoff run signoff/daisy_dmas_eco.toml --record on the working build),d88339e,full sign-off (SIGNOFF PASS; nets_rerouted 42; port skew s_axil_aclk 0.565 ns),+1.291,0,+0.060,0,0,582098,eco_error_flags.rst signoff.csv

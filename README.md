@@ -4,11 +4,13 @@ Daisy-DMAS is the delay-multiply-and-sum imaging engine of a phased-array ultras
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of release 1.3, from the record build of commit 9dfea02 (written by the GDS stage, `flow/11_gds.py`): the six banks in two rows with their pins facing the channel, the accumulator SRAM in the east half of the channel, the standard cells between the rows, and the TopMetal1 straps over the gaps.
+The picture is the routed layout of release 1.4, from the working build of commit d88339e (written by the GDS stage, `flow/11_gds.py`): the six banks in two rows with their pins facing the channel, the accumulator SRAM in the east half of the channel, the standard cells between the rows, and the TopMetal1 straps over the gaps. It is release 1.3's picture but for a few wires beside the register file.
 
 ## Status
 
-**Release 1.3 is commit 461b6fd**, and it is **signed off**: `make signoff RELEASE=1` from a clean checkout of that commit gave SIGNOFF PASS with `--release` (30 passed, every figure equal to the record) on a layout whose final DEF and hand-off set are the record build's, and the project's own checks passed on it (runs/release_1_3.rst). It has release 1.2's function bit for bit, the `SATURATED` register included, now in the RTL itself, on a new full-layer layout. That layout carries 748 spare cells and 203 ties in 36 groups, so that the next change of the function can be made in the metal layers alone, and it keeps release 1.2's outline, ports, pins and pin order, which sign-off's frozen check holds against release 1.2's layout (runs/spare_base.rst). Its record run, `make signoff RECORD=1` on a build of commit 9dfea02, gave SIGNOFF PASS, every project check passing, and wrote runs/signoff.csv. A clean build of commit 0180940, whose flow is the same, wrote the same final DEF and hand-off set, file for file (runs/release_1_3.rst). The pending list is empty.
+**Release 1.4 is commit d88339e.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt), and every cell and its place, the fill, the pins and the layers above Metal5 are release 1.3's, which sign-off's frozen check holds. `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. @@RELEASE
+
+The ECO's sign-off on the working build of d88339e (`signoff run signoff/daisy_dmas_eco.toml --record`) gave SIGNOFF PASS with 30 checks passing and wrote its rows of runs/signoff.csv; every project check on that layout passed but the margins away from the change (below). runs/eco_error_flags.rst records the change table, the routing, the flags' clock path, the sign-off and own checks, and the before-and-after table.
 
 Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout of its own commit:
 
@@ -17,44 +19,47 @@ Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout o
 | 1.0 | 4cd99f8 | the first signed-off layout | runs/release_1_0.rst |
 | 1.1 | 41929e9 | power and area recovery on a new layout | runs/release_1_1.rst |
 | 1.2 | 2fcba28 | `SATURATED` added to release 1.1's layout as a functional ECO; its make signoff builds release 1.1's base and then the ECO | runs/release_1_2.rst |
+| 1.3 | 461b6fd | release 1.2's function on a new full-layer layout with 748 spare cells; its make signoff builds and judges that layout alone, and it is the base of release 1.4 | runs/release_1_3.rst, runs/spare_base.rst |
 
-Release 1.3 figures (sign-off and the project's own checks on the layout of the record run of 9dfea02, which the release run of 461b6fd rebuilt to the same DEF and gave the same sign-off figures), with release 1.2's beside those that moved:
+Release 1.4 figures (@@FIGSRC), with release 1.3's beside those that moved:
 
-| figure | limit or target | release 1.3 | release 1.2 |
+| figure | limit or target | release 1.4 | release 1.3 |
 |---|---|---|---|
-| setup, func, slow corner | at least +0.946 ns kept | +1.291 ns | +1.126 ns |
-| hold, fast corner | at least +0.05 ns | +0.060 ns | +0.062 ns |
-| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.257 / +0.383 ns | +0.290 / +0.415 ns |
-| clk register skew, slow corner | at most 0.5 ns (aim 0.36 ns) | 0.455 ns | 0.448 ns |
-| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.170 ns | +0.102 ns |
-| port skew (sign-off's figure, the larger of the two clocks') | 0.5 ns clk, 0.6 ns s_axil_aclk | 0.176 ns (clk; s_axil_aclk 0.066 ns) | 0.374 ns (s_axil_aclk) |
-| stage balance | at most 1.5 ns (aim 0.7 ns) | 1.384 ns | 0.970 ns |
+| setup, func, slow corner | at least +0.946 ns kept | +1.291 ns | |
+| setup through the change, func, slow | at least +0.946 ns | +4.875 ns | |
+| hold, fast corner, and through the change | at least +0.05 ns | +0.060 ns (the flags' read multiplexer into `s_axil_rdata[2]`) | +0.060 ns |
+| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.252 / +0.392 ns | +0.257 / +0.383 ns |
+| clk register skew, slow corner | as in release 1.3 (limit 0.5 ns) | 0.456 ns | 0.455 ns |
+| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.188 ns | +0.170 ns |
+| port skew (sign-off), clk / s_axil_aclk | at most 0.5 / 0.6 ns | 0.176 / 0.565 ns | 0.176 / 0.066 ns |
+| stage balance | as in release 1.3 (limit 1.5 ns) | 1.383 ns | 1.384 ns |
 | lane latency | 9 in every lane | 9 in every lane | |
-| idle power ratio, typical | at most 15% | 6.45% (estimate) | 6.26% |
-| static IR drop | 2% per rail | 0.046% | 0.040% |
+| idle power ratio, typical | within 1% of release 1.3's (limit 15%) | 6.54% (estimate) | 6.45% |
+| busy standard-cell power, typical | within 1% of release 1.3's | 26.96 mW (-1.0%, estimate) | 27.22 mW |
+| static IR drop | within 1% of release 1.3's (limit 2% per rail) | 0.046% | |
+| power, func, typical workload | | 63.37 mW | 63.36 mW |
+| endpoints away from the change, slack against release 1.3's | within 10 ps | 49.2 ps slow, 14.1 ps fast (missed, 15 endpoints) | |
 | tile time | at most 88,500 cycles | 88,064 | |
-| scan shift simulation | every chain at its length | 8 chains, 774 shifts | 8 chains, 788 shifts |
-| spare cells | | 748 and 203 ties in 36 groups, 2.75% of the placed standard cells, 15,197 um2 | none |
-| standard-cell area, spares aside | within 2% of release 1.2's | 566,900 um2 (582,098 with the spares, +0.17% without) | 565,919 um2 |
-| power, func, typical workload | within 2% of release 1.2's | 63.36 mW (-0.2%) | 63.49 mW |
-| mutants, all / control | 85% / 70% | 86.7% / 90.0% | 90.0% / 90.0% |
-| coverage, lines / branches | 90% | 100% / 99.45% | 100% / 99.45% |
-| DRC, LVS, antennas, equiv, rtl, frozen (release 1.2's outline, ports, pins and pin order) | clean | clean | clean |
-| timing correlation, flow against sign-off, 8 worst paths of each check and mode | within 50 ps | 0.0 ps at most | 0.0 ps at most |
+| scan shift simulation | every chain at its length | 8 chains, 774 shifts, chain 7 at 242 flops | chain 7 at 240 flops |
+| cells added, removed, resized or moved; nets rerouted | none; | none; 42 | |
+| spare cells used | | 16 of 748 | |
+| mutants, all / control | 85% / 70% | 86.7% / 90.0% | |
+| coverage, lines / branches | 90% | 100% / 99.46% | 100% / 99.45% |
+| planted faults in the flags | each fails a run | 5 of 5 | |
+| DRC, LVS, antennas, equiv (against the patched RTL's synthesis), rtl, frozen (release 1.3's cells, places, fill, pins, outline and layers above Metal5) | clean | clean | |
+| timing correlation, flow against sign-off, 8 worst paths of each check and mode | within 50 ps | 0.0 ps at most | |
 
-Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL with the clamped-pixel count, the testbench with twelve runs passing bit-exact on the RTL and on both netlists and the 512-tile frame on the RTL, the constraints of both modes, the fixed outline and release 1.2's pins, power grid, placement with a lower density over the register file, the clone record, scan stitching, the clock tree balanced from both clock ports, the spare cells with their check, routing, repair by corner with the correlation table, the open-net stage, fill and GDS, the scratch trial of a spare flop connected by metal alone, a layout and hand-off set that repeat byte for byte from one commit's clean builds, and the whole sign-off from a clean checkout with its record.
+Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with twelve runs passing bit-exact on the RTL and both netlists, the constraints of both modes, release 1.3's layout with its spare cells and its sign-off, the `STATUS` flags as patches to a copy of the RTL, model and bench with twelve bench runs passing on the patched RTL and both netlists, five planted faults in the flags, the metal-only change made from the spares by query with its change table, the flags' ungated clock, scan stitching and reset, routing of the changed nets alone, and the ECO's sign-off with its frozen check. @@CLOSED
 
 Open:
 
-- The clk register skew is 0.455 ns against the aim of 0.36 ns, and s_axil_aclk's insertion lies +0.170 ns from clk's (release 1.2: +0.102 ns). The tree stage ends at 0.131 ns on placement estimates, and routing adds the rest, because long clock nets come out faster than estimated (runs/tree_balance.rst, What is left). Three attempts were made (runs/spare_base.rst, Clock tree).
-- The stage balance is 1.384 ns against the aim of 0.7 ns. Buffering the long data nets made E3-E4, release 1.2's latest stage, the earliest, and E7-E8 is now set by its logic depth (runs/spare_base.rst, Stage balance). Two attempts were made.
-- The spares are 2.75% of the placed standard cells, above the 1.5 to 2% aimed at, because the 250 um reach over the channel takes 32 lattice groups.
-- The frozen start holds release 1.2's rows and SRAM macros as well as its die and pins, since sign-off refuses a start without cells (`start.v holds no cell`) and takes the core outline from the rows.
-- One spare tie net was routed so that three of its pins joined the tie only through another pin's shape, which LVS accepts and the extraction does not. The open-net stage moves such pins to a new tie of the group, and the cause in the router was not traced.
-- The Liberty views carry no on-chip variation, and the `.odb` databases of two builds differ from global routing on while their DEFs are the same (as in earlier releases).
-- The tie cells that scan stitching deletes were left as recorded.
-- No RTL clock enable in the sequencer.
-- The sign-off command proves surviving mutants equivalent under a CPU-time limit, which its patience setting does not lengthen. The proof of one equivalent mutant was cut off in four whole runs on a loaded machine and in the first release run on 8 cores, each then failing the 85% bar at 25 of 30. The release run that passed gave the command 4 cores (`SIGNOFF_JOBS=4` on its command line), which is make signoff's default since.
+- Paths away from the change keep their slack within 10 ps of release 1.3's, except 14 setup endpoints in lane 1 and the sequencer beside the change (11 to 49 ps lost, at 6.2 to 8.4 ns of slack) and one hold endpoint (14 ps gained), by coupling to the new wires and to the 5 neighbouring wires that the router moved (runs/eco_error_flags.rst, Margins away from the change).
+- Every other wire was to be held. The router moved 5 neighbouring nets to reach the new pins, since holding them as special nets left 4 to 18 shorts at the spares' outputs in three rounds and the router crashed without its own pin access step.
+- The flags hang on a spare `sg13g2_buf_4` on `net12172`, above the delay buffers that pad the handshake clusters, since no ungated cluster with room lay within a cluster's span. They are clocked about 0.6 ns ahead of the other `s_axil_aclk` registers at the slow corner, which raises `s_axil_aclk`'s port skew from 0.066 to 0.565 ns (limit 0.6 ns) and takes a delay cell on the scan hop. A tap below the delay buffers was not tried.
+- The idle ratio rose from 6.45% to 6.54% of the busy power (+1.4% of the figure), above the 1% aimed at, and the busy power fell by 1.0%.
+- The flags keep their spare names, so the floorplan and scan check counts them among the skipped spares and not among the scan flops.
+- From release 1.3, still open: the clk register skew (0.456 ns against the aim of 0.36 ns) and the stage balance (1.383 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit, which make signoff meets by giving the command 4 cores.
+- The release 1.3 record gave its final DEF's sha256 as `e701fbd3...`; the three builds wrote `7c49f376...`, which the record now gives.
 
 ## Using the repository
 
@@ -64,11 +69,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), and the early sign-off run on the placed database. It took 10.9 minutes from an empty build folder in a clean clone with an empty HOME, on four cores (commit 92e3b35).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), and the early sign-off run on the placed database. It took 11.9 minutes from an empty build folder in a clean clone with an empty HOME, on four cores beside a sign-off run (commit 8ba7275).
 
-`make signoff` builds the layout from a clean checkout (`make route`), runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`), then the project's own checks on the final layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame, the clone record), and closes with their table and the hand-off files with their sizes and sha256 in `build/flow/reports/own_checks.txt`. `make signoff RECORD=1` also writes the run's figures to runs/signoff.csv, and `RELEASE=1` holds the run to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
+`make signoff` builds release 1.3's layout from a clean checkout (`make route`) and runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`). It then makes the release 1.4 change on that layout (`make eco`: the patched copy in `build/eco/src`, its synthesis for the equivalence check, the metal-only stage `flow/eco_flags.py`, fill, GDS and the spare check against the change table), runs `signoff run signoff/daisy_dmas_eco.toml`, whose frozen table holds release 1.3's cells, places, fill, pins, outline and the layers above Metal5, and runs the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched copy, the clone record, timing through the change and the margins away from it). It closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes the runs' figures to runs/signoff.csv, and `RELEASE=1` holds the runs to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
 
-Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, with the spare check of every stage after the insertion, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make correlation` (sign-off's eight worst paths of each mode timed again in the repair sessions' own session), `make band-congestion` (the register file band's global-routing usage), `make spare-trial` (the scratch trial, outside make signoff), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, `make bad-rtl` (ten planted faults in the `SATURATED` logic, each of which must fail a bench run), and the bad-input cases of the project's checks (`make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`, `make clock-report-cases`, `make correlation-cases`, `make spare-check-cases`, `make open-nets-cases`).
+Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, with the spare check of every stage after the insertion, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make correlation` (sign-off's eight worst paths of each mode timed again in the repair sessions' own session), `make band-congestion` (the register file band's global-routing usage), `make spare-trial` (the scratch trial, outside make signoff), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, `make bad-rtl` (ten planted faults in the `SATURATED` logic, each of which must fail a bench run), `make eco-timing` and `make eco-margins` (timing through the release 1.4 change and away from it), `make bad-flags` (five planted faults in the flags), `make spare-trial-layers` (the scratch trial's configuration with the routed layers listed, which must fail), and the bad-input cases of the project's checks (`make eco-cases`, `make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`, `make clock-report-cases`, `make correlation-cases`, `make spare-check-cases`, `make open-nets-cases`).
 
 ## Contents
 
@@ -82,8 +87,9 @@ Other targets: `make timing` (the flow to detailed placement and its timing repo
 | model/ | the Python reference model |
 | rtl/ | the SystemVerilog RTL, one module per file |
 | tb/ | the self-checking top-level testbench |
+| eco/ | the release 1.4 change: the patches to the RTL, model and bench, the ECO's design file, the gate list and the change table that the stage writes |
 | constraints/ | the SDC of each mode (func, shift) |
 | flow/ | the Yosys and OpenROAD scripts, one a stage, the hand-off views and the flow's checks |
-| signoff/ | the sign-off configuration with its frozen start, the scratch trial's configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of the base and of the ECO, the base's frozen start, the scratch trial's configurations, the locked limits and the pending list |
 | runs/ | the table of runs (runs.csv), the records of the runs that decided something, the spare group table and the sign-off record (signoff.csv) |
 | tests/ | the model's tests, the planted faults and the cases of the project's own checks |
