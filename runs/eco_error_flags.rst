@@ -300,7 +300,7 @@ Margins away from the change
    fast: largest difference away from the change 14.1 ps (limit 10 ps)
    FAIL: 1 endpoints away from the change moved by more than 10 ps
 
-The 14 setup endpoints lie in lane 1 and the sequencer beside grid11, at 6.2 to 8.4 ns of slack, and lost 11 to 49 ps: their arrival rose by coupling to the new wires and to the moved neighbours (``g_lane[1].u_lane.word_e3[5]`` among them), and the bank's required time by the same on its clock net. The one hold endpoint gained 14 ps. Before the clock-path exclusion, 372 more endpoints moved, by the flags' clock tap (a new ``sg13g2_buf_4`` and 129 um of wire on ``net12172`` move the registers below it 33 to 46 ps later at the slow corner) and by the reset synchronizer's output net ``u_regs.reset_n``, whose extracted capacitance rose from 0.100 to 0.120 pF by coupling, 96 ps later at the bypass multiplexer ``_26851_`` on the recovery paths (17 ns of slack). Holding the neighbouring wires did not route (above), and moving the tap or the wires was not tried.
+The 14 setup endpoints lie in lane 1 and the sequencer beside grid11, at 6.2 to 8.4 ns of slack, and lost 11 to 49 ps: their arrival rose by coupling to the new wires and to the moved neighbours (``g_lane[1].u_lane.word_e3[5]`` among them), and the bank's required time by the same on its clock net. The one hold endpoint gained 14 ps. Before the clock-path exclusion, 372 more endpoints moved, by the flags' clock tap (a new ``sg13g2_buf_4`` and 129 um of wire on ``net12172`` move the registers below it 33 to 46 ps later at the slow corner) and by the reset synchronizer's output net ``u_regs.reset_n``, whose extracted capacitance rose from 0.100 to 0.120 pF by coupling, 96 ps later at the bypass multiplexer ``_26851_`` on the recovery paths (17 ns of slack). Holding the neighbouring wires did not route (above). A scratch build with the flags' ``sg13g2_buf_4`` on ``net12772`` instead, below the padding buffers beside ``clock_tree_954`` (the stage of d88339e with that net forced, in ``build/eco_tap``, not committed), clocked the flags at 3.641 ns slow and 1.508 ns fast, with the others, and gave +0.138 ns of hold through the change; but only 7 registers are then clocked through the change, and 228 endpoints at the slow corner moved by more than 10 ps (65.6 ps at most), most of them the reset recovery paths behind ``u_regs.reset_n``. It was not taken further.
 
 What failed or went unchecked
 -----------------------------
