@@ -430,7 +430,7 @@ Release 1.4 adds ``WRITE_ERROR`` and ``READ_ERROR`` to ``STATUS`` on release 1.3
 - ``WRITE_ERROR`` is set from the inverse of the write strobe and the accepted-write net, which together give a write completed with SLVERR. ``READ_ERROR`` is set from the AR handshake and the D input of ``s_axil_rresp[1]``.
 - Bits 2:1 of the old read value are 0 for ``STATUS``, so the flags are gated onto ``s_axil_rdata[2:1]`` by the decode, ahead of the read-data registers.
 - The change takes 12 logic gates, a ``sg13g2_buf_4``, a delay cell and 2 flops from the register file pack and the standard group beside it (grid11). A spare is taken only where one of its kind is free within 250 um of the centre of the pins that it joins.
-- The flags stay off the leaf gates (see Clock gating). No ungated register cluster with room lies within a cluster's span of the spare flops, so a spare ``sg13g2_buf_4`` beside them forms a new cluster on the ungated branch of the ``s_axil_aclk`` tree above the handshake clusters. The flags are therefore clocked about 0.4 ns ahead of the registers around them at the fast corner, and the next flop of chain 7 takes its SCD through a spare delay cell.
+- The flags stay off the leaf gates (see Clock gating). No ungated register cluster with room lies within a cluster's span of the spare flops, so a spare ``sg13g2_buf_4`` beside them forms a new cluster on the ungated branch of the ``s_axil_aclk`` tree above the handshake clusters. The flags are therefore clocked ahead of the other registers of their clock, by 0.565 ns against their mean at the slow corner and 0.227 ns at the fast corner (sign-off's port skew), and the next flop of chain 7 takes its SCD through a spare delay cell.
 - The flags are connected one at a time on the database as edited, so no net passes 8 loads, and are stitched into chain 7 as one hop, which makes that chain 242 flops long.
 - Only the nets whose pins changed are routed again. A base net that only gains a pin keeps its wire and gets a branch. The router may move a neighbouring wire where a spare's output pin has no access without it, and those nets are listed with the change.
 
