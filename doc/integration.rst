@@ -391,7 +391,7 @@ Spare cells
 
 The layout holds 748 spare cells in 36 groups under the ``spare_`` prefix, for a later change of the function in the metal layers alone (Daisy-DMAS specification, Spare cells). Their inputs are tied low to 203 ``spare_*_tielo_*`` cells and their outputs are open, so they draw only leakage. The 100 spare flops have their clock pins tied, and a chip-level ``check_setup`` lists their CLK pins as unclocked. They are on no scan chain and no clock tree. The group table (name, place, cells) is runs/spare_groups.txt.
 
-Release 1.4 uses 16 of them for the ``STATUS`` flags (eco/change_table.txt): 12 logic gates, a ``sg13g2_buf_4``, a delay cell and the 2 flags, from the register file pack and the group grid11. It differs from release 1.3 in Metal1 to Metal5 and Via1 to Via4 alone: every cell and its place, the fill, the pins, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's, which sign-off's frozen check holds. The flags are on chain 7, between ``s_axil_rdata[12]_reg`` and ``s_axil_rdata[8]_reg``, which makes that chain 242 flops long; a pattern set for release 1.3 needs the two bits added. The chip's timing views and SPEF of release 1.4 replace release 1.3's, since 37 nets were routed or given branches and the router moved 5 neighbouring wires.
+Release 1.4 uses 16 of them for the ``STATUS`` flags (eco/change_table.txt): 12 logic gates, a ``sg13g2_buf_4``, a delay cell and the 2 flags, from the register file pack and the group grid11. It differs from release 1.3 in Metal1 to Metal5 and Via1 to Via4 alone: every cell and its place, the fill, the pins, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's, which sign-off's frozen check holds. The flags are on chain 7, between ``s_axil_rdata[12]_reg`` and ``s_axil_rdata[8]_reg``, which makes that chain 242 flops long; a pattern set for release 1.3 needs the two bits added. The chip's timing views and SPEF of release 1.4 replace release 1.3's, since 37 nets were routed or given branches and the router moved 5 neighbouring wires. The LEF keeps release 1.3's pins shape for shape, and its routing obstructions change with the wires (runs/release_1_4.rst).
 
 Timing exceptions
 -----------------
