@@ -36,4 +36,26 @@ The clean build's hand-off set is the working build's, file for file (``diff`` o
 Release run
 -----------
 
-@@RELEASE
+Commit d88339e was cloned from the working repository into an empty folder and built with ``taskset -c 0-7 make signoff RELEASE=1 FLOW_CPUS=4-7 ROUTE_CPUS=0-7 SIGNOFF_JOBS=4``, from 09:53 to 12:32 UTC. The flow took about 70 minutes and wrote release 1.3's base DEF (``7c49f376...``); the ECO stage then wrote the ECO DEF and GDS above. Both sign-off runs gave SIGNOFF PASS with ``--release``, every figure within the record (runs/signoff.csv), and every own check passed but the margins away from the change, which make signoff reports as FAIL (exit 2). From ``build/eco/reports/own_checks.txt``:
+
+.. code-block:: text
+
+   check                  result    time  figure
+   signoff daisy_dmas     PASS     1238s  SIGNOFF PASS daisy_dmas: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff daisy_dmas_eco PASS     1297s  SIGNOFF PASS daisy_dmas_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   scan-sim               PASS      917s  SCAN PASS 8 chains, 774 shifts
+   four-state             PASS       13s  PASS: no control output is unknown after both resets on rtl, 1_synth, final
+   lane-latency           PASS        4s  PASS: every path from E0 reaches the pixel sum register in exactly 9 edges in each of 6 lanes
+   idle-power             PASS      645s  idle ratio 6.54% at the typical corner (1.7639 mW idle against 26.9597 mW busy), 6.43% slow, 6.58% fast, limit 15.0%
+   stage-balance          PASS       16s  spread 1.383 ns, from E3-E4 at 7.322 ns to E7-E8 at 8.704 ns, limit 1.50 ns
+   clock-report           PASS       71s  PASS fast
+   correlation            PASS       65s  largest difference 0.0 ps over 32 paths, at _26907_/GATE (setup func slow)
+   floorplan-check        PASS        4s  flops 5206, without scan 0, latches 0, spare cells skipped 951
+   handoff                PASS      269s  PASS: 16 files in build/eco/handoff, listed in daisy_dmas.sha256
+   frame-bench            PASS      176s  FRAME PASS: test=frame bit-exact against the model on the RTL in 6 s
+   eco-timing             PASS       50s  typ: PASS
+   eco-margins            FAIL       34s  fast: largest difference away from the change 14.1 ps (limit 10 ps)
+   clone record           PASS        0s  18 registers, 108 register copies, 122 copies of common gates, 0 tie cells.
+   FAIL: eco-margins
+
+The figures of both sign-off runs equal the record's: base setup +1.2913 ns, hold +0.060378 ns, power 63.355 mW, IR drop 0.046%, port skew 0.176 ns; ECO setup +1.2913 ns, hold +0.060133 ns, power 63.365 mW, IR drop 0.046%, port skew 0.565 ns (``s_axil_aclk``), nets_rerouted 42 with no cell added, removed, resized or moved. The hand-off set is the clean build's and the working build's, file for file (``diff`` of the ``daisy_dmas.sha256`` files empty), as listed above. The margins away from the change are missed as in runs/eco_error_flags.rst (slow 49.2 ps over 14 endpoints, fast 14.1 ps at one), so release 1.4 is signed off by the sign-off command at both levels with that project target open.

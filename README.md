@@ -8,7 +8,7 @@ The picture is the routed layout of release 1.4, from the working build of commi
 
 ## Status
 
-**Release 1.4 is commit d88339e.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt), and every cell and its place, the fill, the pins and the layers above Metal5 are release 1.3's, which sign-off's frozen check holds. `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. @@RELEASE
+**Release 1.4 is commit d88339e.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt), and every cell and its place, the fill, the pins and the layers above Metal5 are release 1.3's, which sign-off's frozen check holds. `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. It is **signed off** by the sign-off command at both levels: `make signoff RELEASE=1` from a clean checkout of d88339e gave SIGNOFF PASS with `--release` for the base (30 passed) and for the ECO (30 passed), every figure equal to the record, and a clean build of the same commit wrote the same ECO DEF, GDS and hand-off set (runs/release_1_4.rst). Every project check on the release layout passed but one, the margins away from the change, which is missed and listed below, so make signoff ends with FAIL for that target alone. The pending list is empty.
 
 The ECO's sign-off on the working build of d88339e (`signoff run signoff/daisy_dmas_eco.toml --record`) gave SIGNOFF PASS with 30 checks passing and wrote its rows of runs/signoff.csv; every project check on that layout passed but the margins away from the change (below). runs/eco_error_flags.rst records the change table, the routing, the flags' clock path, the sign-off and own checks, and the before-and-after table.
 
@@ -21,7 +21,7 @@ Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout o
 | 1.2 | 2fcba28 | `SATURATED` added to release 1.1's layout as a functional ECO; its make signoff builds release 1.1's base and then the ECO | runs/release_1_2.rst |
 | 1.3 | 461b6fd | release 1.2's function on a new full-layer layout with 748 spare cells; its make signoff builds and judges that layout alone, and it is the base of release 1.4 | runs/release_1_3.rst, runs/spare_base.rst |
 
-Release 1.4 figures (@@FIGSRC), with release 1.3's beside those that moved:
+Release 1.4 figures (sign-off and the project's own checks on the release run of d88339e, equal to the ECO's record on the working build), with release 1.3's beside those that moved:
 
 | figure | limit or target | release 1.4 | release 1.3 |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Release 1.4 figures (@@FIGSRC), with release 1.3's beside those that moved:
 | DRC, LVS, antennas, equiv (against the patched RTL's synthesis), rtl, frozen (release 1.3's cells, places, fill, pins, outline and layers above Metal5) | clean | clean | |
 | timing correlation, flow against sign-off, 8 worst paths of each check and mode | within 50 ps | 0.0 ps at most | |
 
-Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with twelve runs passing bit-exact on the RTL and both netlists, the constraints of both modes, release 1.3's layout with its spare cells and its sign-off, the `STATUS` flags as patches to a copy of the RTL, model and bench with twelve bench runs passing on the patched RTL and both netlists, five planted faults in the flags, the metal-only change made from the spares by query with its change table, the flags' ungated clock, scan stitching and reset, routing of the changed nets alone, and the ECO's sign-off with its frozen check. @@CLOSED
+Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with twelve runs passing bit-exact on the RTL and both netlists, the constraints of both modes, release 1.3's layout with its spare cells and its sign-off, the `STATUS` flags as patches to a copy of the RTL, model and bench with twelve bench runs passing on the patched RTL and both netlists, five planted faults in the flags, the metal-only change made from the spares by query with its change table, the flags' ungated clock, scan stitching and reset, routing of the changed nets alone, and the ECO's sign-off with its frozen check.
 
 Open:
 
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), and the early sign-off run on the placed database. It took 11.9 minutes from an empty build folder in a clean clone with an empty HOME, on four cores beside a sign-off run (commit 8ba7275).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), and the early sign-off run on the placed database. It took 12.3 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores shared with a layout build (commit 6484b67).
 
 `make signoff` builds release 1.3's layout from a clean checkout (`make route`) and runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`). It then makes the release 1.4 change on that layout (`make eco`: the patched copy in `build/eco/src`, its synthesis for the equivalence check, the metal-only stage `flow/eco_flags.py`, fill, GDS and the spare check against the change table), runs `signoff run signoff/daisy_dmas_eco.toml`, whose frozen table holds release 1.3's cells, places, fill, pins, outline and the layers above Metal5, and runs the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched copy, the clone record, timing through the change and the margins away from it). It closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes the runs' figures to runs/signoff.csv, and `RELEASE=1` holds the runs to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
 
