@@ -112,7 +112,7 @@ Only the nets whose pins changed are routed again. A base net that only gains a 
    net11398 96.0 moved by the router
    u_regs.write_word\[1\] 62.0 moved by the router
 
-The task asked for every other wire to be held. A stage that held them did not route: every other signal net was made special for the routing with its wires copied as special shapes (the scratch-session method of 'signoff help closing', here in one session on the database), and its own wire detached and attached again afterwards. The router then found no access to the output pins of three spares under other nets' Metal2 (4 shorts), and releasing those nets, and then every held net within 2 um of a violation, for a second and third round still left 8 and 18 shorts. Without the pin access step the detailed router crashed in ``updateDbAccessPoints``. The stage therefore routes with every net in place and lists the nets whose wires moved; it fails on any routing or antenna violation.
+Release 1.4 aims to hold every other wire. A stage that held them did not route: every other signal net was made special for the routing with its wires copied as special shapes (the scratch-session method of 'signoff help closing', here in one session on the database), and its own wire detached and attached again afterwards. The router then found no access to the output pins of three spares under other nets' Metal2 (4 shorts), and releasing those nets, and then every held net within 2 um of a violation, for a second and third round still left 8 and 18 shorts. Without the pin access step the detailed router crashed in ``updateDbAccessPoints``. The stage therefore routes with every net in place and lists the nets whose wires moved; it fails on any routing or antenna violation.
 
 Frozen layers
 -------------
@@ -279,7 +279,7 @@ Release 1.3's figures are those of its record (runs/release_1_3.rst); the ECO's 
 Margins away from the change
 ----------------------------
 
-``make eco-margins`` times every endpoint of the base and of the ECO layout at the slow corner (setup) and the fast corner (hold), each in a session of its own on sign-off's capacitance scaling, and compares the endpoints whose worst path passes through no cell of the change, no rerouted net and no clock net below the flags' tap (239 ``s_axil_aclk`` registers are clocked through ``net12172``). The task's bound is 10 ps. It is missed:
+``make eco-margins`` times every endpoint of the base and of the ECO layout at the slow corner (setup) and the fast corner (hold), each in a session of its own on sign-off's capacitance scaling, and compares the endpoints whose worst path passes through no cell of the change, no rerouted net and no clock net below the flags' tap (239 ``s_axil_aclk`` registers are clocked through ``net12172``). The target is 10 ps. It is missed:
 
 .. code-block:: text
 
@@ -308,4 +308,4 @@ What failed or went unchecked
 - The margin bound of 10 ps away from the change is missed (above).
 - Every other wire was not held: the router moved 5 neighbouring nets.
 - The flags keep their spare names (``spare_grid11_sdfrbpq_1_1`` is ``WRITE_ERROR``, ``spare_grid11_sdfrbpq_1_0`` is ``READ_ERROR``), so the floorplan and scan check, which skips the ``spare_`` prefix, counts them among the 951 skipped spare cells and not among the 5,206 scan flops. The scan shift simulation and sign-off's equivalence check them.
-- The idle ratio rose from 6.45% to 6.54% at the typical corner (1.7639 mW idle against 26.9597 mW busy, from 1.7551 and 27.2222 mW), over the task's 1% of release 1.3's figure, while busy power fell by 1.0%.
+- The idle ratio rose from 6.45% to 6.54% at the typical corner (1.7639 mW idle against 26.9597 mW busy, from 1.7551 and 27.2222 mW), over the target of 1% of release 1.3's figure, while busy power fell by 1.0%.
