@@ -81,7 +81,7 @@ Second review
    * - 11
      - ``rst_n`` applied asynchronously to core registers that the register domain samples can change them inside the setup window of a refused write, so some coefficient bits load while BRESP says SLVERR.
      - serious
-     - ``rst_n`` is sampled by a two-flop synchronizer in the ``s_axil_aclk`` domain. That domain clears ``BUSY``, ignores the core's toggles and holds off writes, and only then asserts the core reset. Writes resume two cycles after the core leaves reset.
+     - ``rst_n`` is sampled by a two-flop synchronizer in the ``s_axil_aclk`` domain. That domain clears ``BUSY``, ignores the core's toggles and holds off writes, and only then asserts the core reset. Writes are taken again two cycles after the core reset request falls.
      - ``test=core_reset``, ``test=both_resets``, the sign-off crossing check
    * - 12
      - A skid buffer on the delay stream takes a word one cycle after TREADY should have fallen at a pass boundary. The word then waits for its half, about 300 cycles, against a nine-cycle lane latency.

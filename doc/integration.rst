@@ -49,7 +49,7 @@ Each Liberty view is written in an OpenROAD session with only its own corner loa
 - The models are written without the SDC's port driving cell, because ``write_timing_model`` would otherwise count the driver's delay into every arc. The chip's own drivers are timed in its context.
 - VDD and VSS are ``pg_pin`` groups (primary power and primary ground) with a ``voltage_map`` of the corner's supply and 0 V, and every signal pin names them as its related power and ground pins. The netlist has no supply ports.
 - The cell area is the macro's outline, 4,271,724 um2. ``write_timing_model`` gives the sum of the cell areas, which a floorplan cannot use.
-- Ports that the interface notes define as unused (bit 7 of each delay byte, delay bytes 6 and 7, address bits 1:0) or constant (bit 0 of BRESP and RRESP, RDATA 31:16) have pins but no arcs. ``scan_en`` and ``scan_mode`` have pins but no arcs in either mode, because each mode holds them constant.
+- Ports that the interface notes define as unused (bit 7 of each delay byte, delay bytes 6 and 7, address bits 1:0) or constant (bit 0 of BRESP and RRESP, RDATA 31:17) have pins but no arcs. ``scan_en`` and ``scan_mode`` have pins but no arcs in either mode, because each mode holds them constant.
 
 The scan chains appear in both modes. Setup and hold on ``scan_in`` and clock-to-output on ``scan_out`` are already in the functional views, since the kit's scan flops put no condition on the setup and hold checks of their scan input. The shift views differ in the resets: with ``scan_mode`` high the core reset bypasses its synchronizer, so ``rst_n`` gets a setup arc to ``clk`` that the functional views do not have. The chip times its shift mode with the shift views.
 

@@ -202,7 +202,7 @@ The register file sits in the ``s_axil_aclk`` domain. Addresses are byte address
      - ``CONTROL``
      - W
      - 
-     - 
+     - any value, bits 31:1 ignored
      - bit 0 ``START``; reads as 0
    * - 0x04
      - ``STATUS``
@@ -251,7 +251,7 @@ Every other address reads as 0 with SLVERR and refuses writes with SLVERR.
 
 A pixel is counted in ``SATURATED`` when its rounded quotient in finalize lies outside the 16-bit range, above 32,767 or below -32,768, so that the saturation rule of the specification (Finalize) changes its value. A quotient that rounds to exactly -32,768 is not counted. The filter's own saturation is not counted. A frame holds at most 65,536 pixels, so the 17-bit count never wraps.
 
-- A START that is accepted clears the count. A read whose AR handshake follows the B handshake of the START write returns 0.
+- A START that is accepted clears the count at the ``s_axil_aclk`` edge after the one at which its BVALID rises.
 - While ``BUSY`` is set, a read returns the number of pixels that finalize has completed so far. The order against a pixel in flight is free.
 - A read whose AR handshake follows the edge at which ``BUSY`` reads clear returns the frame's exact count, which stays until the next START or reset.
 - The count reads 0 after either reset, alone or together.
@@ -282,7 +282,7 @@ A write is checked in this order, and the first rule that applies decides it. A 
    * - WSTRB not 0xF
      - SLVERR
      - none
-   * - the core is in reset (``rst_n`` low or within its release)
+   * - the core is in reset (the write is decided from the third ``s_axil_aclk`` edge after ``rst_n`` falls to the end of the hold-off)
      - SLVERR
      - none (only a write accepted before the hold-off can reach this case)
    * - ``BUSY`` set, any other register
@@ -306,11 +306,11 @@ Reads always return OKAY on mapped addresses, also while ``BUSY`` is set. A read
 AXI4-Lite handshakes
 --------------------
 
-- AW and W are accepted independently and may arrive in either order or together. Each is held until the write completes, and AWREADY or WREADY stays low while its channel holds a request. The write takes effect when both are held, and BVALID rises with BRESP at that edge. AWREADY and WREADY rise again on the edge after the B handshake.
-- One read is taken at a time. ARREADY is high while no read is pending. RDATA and RRESP are registered on the AR handshake, RVALID rises on the next edge and falls on the edge after the R handshake.
+- AW and W are accepted independently and may arrive in either order or together. Each is held until the write completes, and AWREADY or WREADY stays low while its channel holds a request. BVALID rises with BRESP at the edge after the later of the two handshakes, and the write takes effect at that edge. AWREADY and WREADY are high again from the edge of the B handshake.
+- One read is taken at a time. ARREADY is high while no read is pending. RDATA and RRESP are registered on the AR handshake. RVALID rises at the edge after the AR handshake and falls at the edge of the R handshake.
 - BREADY and RREADY may be held low for any number of cycles. BVALID, BRESP, RVALID, RDATA and RRESP hold their values until the handshake, and every request gets exactly one response.
 - A read and a write are served independently. Where a read's AR handshake comes after the B handshake of a write to the same register, the read returns the written value. Where the two overlap, the order is free: the read returns the value before or after that write.
-- A read of ``STATUS`` whose AR handshake follows the B handshake of a START write returns ``BUSY`` set, because ``BUSY`` is set at the edge at which BVALID rises.
+- ``BUSY`` is set at the edge at which the START write's BVALID rises.
 - While the core is in reset after ``rst_n``, AWREADY and WREADY are low and reads are served. While ``s_axil_aresetn`` is low every ready and valid output of the slave is low, and a transfer in flight is lost.
 
 Streams
@@ -337,7 +337,7 @@ Pixel stream
 - The pixels of a frame leave in order of *t* and then *p*, 128 beats a tile, with TLAST on each tile's last pixel and TUSER = 128 t + p.
 - TREADY may be held low for any number of cycles. The engine then stops taking delay words in the first pass of the tile after next, at the first pixel whose buffer entry has not yet been drained, and no pixel is lost or repeated.
 - ``BUSY`` clears within four ``clk`` cycles after the frame's last pixel is accepted, so a read of ``STATUS`` whose AR handshake comes later returns it clear.
-- While TREADY is high, a tile's first pixel is offered (TVALID high) 36 cycles after the edge that accepts the tile's last delay word. In the first frame after either reset it takes 37 cycles, because finalize's input is not ready in the first cycle that its gated clock runs after the reset. The later tiles of that frame keep the extra cycle as long as each tile's drain follows the one before without a gap, as back-to-back single-pass tiles do. From the next frame on it is 36 cycles again. A low TREADY only adds to these figures.
+- While TREADY is high, a tile's first pixel is offered (TVALID high) 36 cycles after the edge that accepts the tile's last delay word. In the first frame after either reset it takes 37 cycles, because finalize's input is not ready in the first cycle that its gated clock runs after the reset. The later tiles of that frame keep the extra cycle as long as each tile's drain follows the one before without a gap, as back-to-back single-pass tiles do. After the first gap it is 36 cycles for the rest of the frame. From the next frame on it is 36 cycles again. A low TREADY only adds to these figures.
 
 Stalls and boundaries
 ~~~~~~~~~~~~~~~~~~~~~
@@ -361,6 +361,6 @@ Resets
    * - ``rst_n`` low, at least 4 ``s_axil_aclk`` cycles
      - kept
      - aborted, ``BUSY`` clear
-     - stream TREADY and pixel TVALID low; AXI4-Lite writes held off until two ``s_axil_aclk`` cycles after the core leaves reset, reads served
+     - stream TREADY, pixel TVALID, AWREADY and WREADY low from the third ``s_axil_aclk`` edge after ``rst_n`` falls, the last edge that can take a transfer, and AWREADY and WREADY high again from the fourth ``s_axil_aclk`` edge after ``rst_n`` rises (each one edge later where ``rst_n`` changes within the synchronizer's setup time); reads served
 
-After either reset the block is idle. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone). ``SATURATED`` reads 0 after either reset, because the count is cleared with the core. ``WRITE_ERROR`` and ``READ_ERROR`` read 0 after ``s_axil_aresetn`` and keep their values through ``rst_n`` alone.
+After either reset the block is idle. The block keeps no trace of an aborted frame. Before the next START the sample and delay sources must restart at a frame's first beat and word, and the pixel sink must drop the partial tile. A START is accepted from the first write after the hold-off, and a read in the first cycle after a reset ends returns the register contents (defaults after ``s_axil_aresetn``, the kept values after ``rst_n`` alone). ``SATURATED`` reads 0 after either reset, because the count is cleared with the core. ``WRITE_ERROR`` and ``READ_ERROR`` read 0 after ``s_axil_aresetn`` and keep their values through ``rst_n`` alone.

@@ -140,7 +140,7 @@ Pass *g* reads half :math:`g \bmod 2` while the fill writes pass *g* + 1 into th
 Frames
 ~~~~~~
 
-Writing 1 to ``CONTROL.START`` while the block is idle begins a frame with the configuration then held in the registers. ``STATUS.BUSY`` is set by that write and stays set until the frame's last pixel has been accepted on the pixel stream. The fill accepts exactly the frame's :math:`16 S T` beats and the sequencer exactly its :math:`1024 P T` delay words, and both input streams stay not-ready before and after a frame. The fill may run up to two passes ahead of the lanes, across a tile boundary, so a tile's first pass is filled while the previous tile runs.
+Writing 1 to ``CONTROL.START`` while the block is idle begins a frame with the configuration then held in the registers. ``STATUS.BUSY`` is set by that write and stays set until the frame's last pixel has been accepted on the pixel stream. The fill accepts exactly the frame's :math:`16 S T` beats and the sequencer exactly its :math:`1024 P T` delay words, and both input streams stay not-ready before and after a frame. The fill writes the pass after the one that the lanes read, across a tile boundary, so a tile's first pass is filled while the previous tile runs.
 
 Lane pipeline
 -------------

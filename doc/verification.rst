@@ -32,7 +32,7 @@ Each run is named by its plusargs. The clock period comes from ``+period_ns``, a
    * - ``test=strips``
      - strip starts, the centre-tap alignment, SHIFT 0 and 31, ties and saturation in finalize and the filter
    * - ``test=stalls``
-     - random gaps on both inputs, stalls at beat, slot, pass and tile boundaries, the fill's two-pass lead and the half hand-off
+     - random gaps on both inputs, stalls at beat, slot, pass and tile boundaries, the fill's one-pass lead and the half hand-off
 
 The lane latency is asserted in the RTL (``daisy_dmas``), so every run checks it.
 
