@@ -143,7 +143,7 @@ BALANCE_SPEF ?=
 
 stage-balance:
 	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
-	@INPUT=$(BALANCE_DB) SPEF=$(BALANCE_SPEF) SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(CHECK_LOGS)/stage_balance.log 2>&1; \
+	@INPUT=$(BALANCE_DB) SPEF=$(BALANCE_SPEF) WORK=$(CHECK_BUILD)/stage_balance SDC=$(FUNC_SDC) $(OPENROAD) flow/report_stage_balance.tcl > $(CHECK_LOGS)/stage_balance.log 2>&1; \
 	status=$$?; \
 	grep -E "^(stage|E[0-9]-E[0-9]|Worst|spread|PASS|FAIL)" $(CHECK_LOGS)/stage_balance.log | tee $(CHECK_REPORTS)/stage_balance.txt; \
 	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(CHECK_LOGS)/stage_balance.log; then tail -n 20 $(CHECK_LOGS)/stage_balance.log; fi; \
@@ -212,6 +212,7 @@ test:
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
 	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \
 	$(MAKE) --no-print-directory eco-test || failed="$$failed eco-test"; \
+	$(MAKE) --no-print-directory pending-cases || failed="$$failed pending-cases"; \
 	mkdir -p $(LOGS); \
 	signoff run signoff/$(DESIGN).toml --early $(PLACED) > $(LOGS)/signoff_early.log 2>&1; \
 	tail -n 15 $(LOGS)/signoff_early.log; \

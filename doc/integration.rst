@@ -6,7 +6,7 @@ Daisy-DMAS integration notes
 Hand-off views
 --------------
 
-The hand-off set of release 1.3 comes from its final layout (``build/flow/final.*``). ``make signoff`` writes it into ``build/flow/handoff/`` once the layout is built, and ``make handoff`` writes it alone. Every view is read back before the set is accepted, and the sign-off summary (``build/flow/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
+The hand-off set of release 1.4 comes from its final layout, the metal-only change on release 1.3's (``build/eco/final.*``). ``make signoff`` writes it into ``build/eco/handoff/`` once the change is made, and ``make handoff HANDOFF_BUILD=build/eco`` writes it alone. Every view is read back before the set is accepted, and the sign-off summary (``build/eco/reports/own_checks.txt``) lists each file with its size and sha256. The folder also holds ``daisy_dmas.sha256`` for ``sha256sum -c``.
 
 Release 1.3 is a new layout of release 1.2's function. The outline, ports, pins (names, layers, shapes and places) and pin order are release 1.2's, which sign-off's frozen check holds, so the chip's routing to the macro stands. Every cell inside has moved. The netlist holds 748 spare cells and 203 ties under the ``spare_`` prefix (Spare cells below), and the scan chains have a new order (Scan). The timing views, SDC and SPEF are those of the new layout.
 
@@ -43,7 +43,7 @@ The LEF, every Liberty view and every SDC begin with a comment that names the sc
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners in one session the fast view took the slow corner's clock-to-output delays, which would hide hold misses at the chip level.
+Each Liberty view is written in an OpenROAD session with only its own corner loaded. With several corners in one session the fast view took the slow corner's clock-to-output delays, which would hide hold misses at the chip level. The slow and fast views and SDCs read the extraction as sign-off reads it, with every capacitance scaled by 1.12 at the slow corner (maximum RC) and by 0.88 at the fast one (minimum RC), and the typical ones read it as written. ``daisy_dmas.spef`` is that extraction unscaled, so a chip that times the block flat should scale it the same way (its ``*C_UNIT`` line).
 
 - The models carry no on-chip variation. ``write_timing_model`` gives the same arcs with and without the SDC's 5% derates, and setup and hold are single values that ignore the input slew. The chip applies its own derates on top.
 - The models are written without the SDC's port driving cell, because ``write_timing_model`` would otherwise count the driver's delay into every arc. The chip's own drivers are timed in its context.
@@ -85,13 +85,16 @@ Read-back checks
      - OpenSTA
      - any warning, a port without a pin, a clock without setup, hold and clock-to-output arcs, a missing ``pg_pin`` or ``voltage_map``, a supply at another voltage, a signal pin without both related pins
    * - SDC
-     - a fresh OpenSTA session with only the kit's Liberty, the hand-off netlist, SPEF and that SDC
+     - a fresh OpenSTA session with only the kit's Liberty, the hand-off netlist, SPEF (scaled for the corner) and that SDC
      - any warning or error while these are read, an unclocked register or unconstrained endpoint other than the 100 spare flops' tied pins, a port without a delay other than the two resets (which keep their ``set_max_delay`` bound), a port group's worst setup or hold slack more than 1 ps from the committed SDC's on the final layout
+   * - SDC, slow and fast
+     - the repair stages' one-corner session (``flow/corner_timing.tcl``), which the correlation check holds to sign-off's timing
+     - a port group's worst setup or hold slack in the hand-off SDC's session more than 1 ps from that session's, as on an extraction read at nominal capacitance
    * - the set
      - ``flow/13_handoff_list.py``
      - a missing or empty file, a file that is not part of the set, a GDS, netlist or SPEF that differs from the layout's own file
 
-The port groups of the SDC check are ``s_axis_sample_*``, ``s_axis_delay_*``, ``m_axis_pixel_*``, ``s_axil_*``, ``scan_*`` and ``rst_n``, each from its inputs to registers and from registers to its outputs. Both slacks of each group are written to ``build/flow/reports/handoff_sdc_MODE_CORNER.txt``. They differ by at most 0.1 ps, the rounding of the written delays. ``make handoff-cases`` sees every check fail once on a view spoiled by its case in ``tests/cases/``.
+The port groups of the SDC check are ``s_axis_sample_*``, ``s_axis_delay_*``, ``m_axis_pixel_*``, ``s_axil_*``, ``scan_*`` and ``rst_n``, each from its inputs to registers and from registers to its outputs. Both slacks of each group are written to ``reports/handoff_sdc_MODE_CORNER.txt`` and, against the repair stages' session, to ``reports/handoff_corner_MODE_CORNER.txt`` of the layout's build folder. They differ by at most 0.1 ps, the rounding of the written delays. ``make handoff-cases`` sees every check fail once on a view spoiled by its case in ``tests/cases/``.
 
 Placement and pins
 ------------------

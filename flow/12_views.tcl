@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/corner_spef.tcl
 
 # CORNER
 # Each corner is written in a session of its own, since with several loaded the
@@ -22,13 +23,15 @@ foreach lib $corner_macro_libs {
 }
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
+# The extraction comes first, as in sign-off's session, since the SDC picks
+# the register nearest each clock's mean arrival when it is read.
+read_corner_spef $::env(SPEF) $corner $::env(WORK)
 set ::clock_tree_built 1
 set sdc [open $::env(SDC)]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
 close $sdc
 uplevel #0 $constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # TIMING MODEL
 set mode $::env(MODE)

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/13_port_slacks.tcl
+source [file dirname [info script]]/corner_spef.tcl
 
 set corner $::env(CORNER)
 set corner_libs [dict create \
@@ -23,7 +24,7 @@ set status [catch {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)
   read_sdc $sdc
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF) $corner $::env(WORK)
 } message]
 set messages [sta::redirect_string_end]
 foreach line [split $messages \n] {

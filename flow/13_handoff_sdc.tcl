@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/13_port_slacks.tcl
+source [file dirname [info script]]/corner_spef.tcl
 
 # CORNER
 set corner $::env(CORNER)
@@ -16,8 +17,11 @@ foreach lib $corner_macro_libs {
   read_liberty $lib
 }
 set ::clock_tree_built 1
+
+# The extraction comes first, as in sign-off's session, since the SDC picks
+# the register nearest each clock's mean arrival when it is read.
+read_corner_spef $::env(SPEF) $corner $::env(WORK)
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 
 set reference [open $::env(REFERENCE) w]
 puts $reference [join [port_slacks] \n]

@@ -74,7 +74,7 @@ detail_route: $(BUILD)/9_detail_route.odb
 # $(SCALED).
 SCALED := $(BUILD)/scaled
 
-$(STAMPS)/repair: flow/9_1_repair.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
+$(STAMPS)/repair: flow/9_1_repair.tcl flow/corner_timing.tcl flow/corner_spef.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_detail_route.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_1_repair.odb: $(STAMPS)/repair
@@ -84,7 +84,7 @@ $(BUILD)/9_1_repair.odb: $(STAMPS)/repair
 # STAGE BALANCE
 # The weak drivers on the latest lane stages' paths, sized or buffered on the
 # extraction of the repaired wires.
-$(STAMPS)/balance: flow/9_1_balance.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
+$(STAMPS)/balance: flow/9_1_balance.tcl flow/corner_timing.tcl flow/corner_spef.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_repair.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_1_balance.odb: $(STAMPS)/balance
@@ -94,7 +94,7 @@ $(BUILD)/9_1_balance.odb: $(STAMPS)/balance
 repair: $(BUILD)/9_1_balance.odb
 
 # HOLD AT THE FAST CORNER ALONE
-$(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_balance.odb FORCE
+$(STAMPS)/hold: flow/9_2_hold.tcl flow/corner_timing.tcl flow/corner_spef.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_1_balance.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_2_hold.odb: $(STAMPS)/hold
@@ -102,7 +102,7 @@ $(BUILD)/9_2_hold.odb: $(STAMPS)/hold
 	@grep -E "^endpoints under|nets rerouted|antenna repair rounds" $(LOGS)/9_2_hold.log
 
 # The second hold round times the wires that the first one routed.
-$(STAMPS)/hold_rerouted: flow/9_2_hold.tcl flow/corner_timing.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_2_hold.odb FORCE
+$(STAMPS)/hold_rerouted: flow/9_2_hold.tcl flow/corner_timing.tcl flow/corner_spef.tcl flow/clock_tolerance.tcl flow/routed_eco.tcl flow/kit.tcl $(FUNC_SDC) $(BUILD)/9_2_hold.odb FORCE
 	$(call stamp)
 
 $(BUILD)/9_3_hold.odb: $(STAMPS)/hold_rerouted
@@ -135,7 +135,7 @@ fill: $(BUILD)/final.odb
 
 # FINAL TIMING
 # Each mode and corner is timed in a session of its own.
-$(STAMPS)/final_timing: flow/10_timing.tcl flow/corner_timing.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.odb FORCE
+$(STAMPS)/final_timing: flow/10_timing.tcl flow/corner_timing.tcl flow/corner_spef.tcl flow/kit.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final.odb FORCE
 	$(call stamp)
 
 $(REPORTS)/10_timing.txt: $(STAMPS)/final_timing
@@ -229,7 +229,7 @@ clock-report:
 	@mkdir -p $(CHECK_LOGS) $(CHECK_REPORTS)
 	@rm -f $(CHECK_REPORTS)/clock_report.txt
 	@status=0; for corner in slow typ fast; do \
-	  INPUT=$(CLOCK_DB) SDC=$(FUNC_SDC) SPEF=$(CLOCK_SPEF) CORNER=$$corner $(PINNED) flow/clock_report.tcl \
+	  INPUT=$(CLOCK_DB) SDC=$(FUNC_SDC) SPEF=$(CLOCK_SPEF) WORK=$(CHECK_BUILD)/clock_report CORNER=$$corner $(PINNED) flow/clock_report.tcl \
 	    > $(CHECK_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^CORNER/,$$p' $(CHECK_LOGS)/clock_report_$$corner.log >> $(CHECK_REPORTS)/clock_report.txt; \
 	  grep -q "^PASS\|^FAIL" $(CHECK_LOGS)/clock_report_$$corner.log || { tail -n 20 $(CHECK_LOGS)/clock_report_$$corner.log; status=1; }; \
@@ -239,8 +239,8 @@ clock-report:
 # A false path between the clocks and a register clock delivered late must
 # each fail the report.
 clock-report-cases: $(BUILD)/final.odb
-	$(call fails,clock_report_no_path,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_no_path.sdc SPEF=$(BUILD)/final.spef CORNER=slow $(PINNED) flow/clock_report.tcl,FAIL slow: no max path from clk to s_axil_aclk)
-	$(call fails,clock_report_late_register_clock,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_late_register_clock.sdc SPEF=$(BUILD)/final.spef CORNER=fast $(PINNED) flow/clock_report.tcl,FAIL fast: hold from clk to s_axil_aclk is)
+	$(call fails,clock_report_no_path,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_no_path.sdc SPEF=$(BUILD)/final.spef WORK=$(CASES)/clock_report_scaled CORNER=slow $(PINNED) flow/clock_report.tcl,FAIL slow: no max path from clk to s_axil_aclk)
+	$(call fails,clock_report_late_register_clock,INPUT=$(BUILD)/final.odb SDC=tests/cases/clock_report_late_register_clock.sdc SPEF=$(BUILD)/final.spef WORK=$(CASES)/clock_report_scaled CORNER=fast $(PINNED) flow/clock_report.tcl,FAIL fast: hold from clk to s_axil_aclk is)
 
 # SCAN SHIFT SIMULATION
 # Icarus runs the final netlist on the kit's cell models with typical delays,

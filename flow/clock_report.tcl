@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/corner_spef.tcl
 set_thread_count 4
 
 # One corner a session, as sign-off times them, so that each arrival belongs
@@ -21,7 +22,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF) $corner $::env(WORK)
   set source extracted
 } else {
   estimate_parasitics -placement

@@ -1,12 +1,10 @@
 # ONE CORNER
-# Sign-off times one corner a session on an extraction with every capacitance
-# scaled by 1.12 at the slow corner and by 0.88 at the fast one. The flow's
-# SPEF gets the same scaling through its capacitance unit. The caller sets
-# timing_corner, timing_spef, timing_sdc, timing_work and timing_repair.
+# Sign-off times one corner a session on its scaled extraction. The caller
+# sets timing_corner, timing_spef, timing_sdc, timing_work and timing_repair.
 set corner_views [dict create \
-  slow [list $cell_lib $macro_libs 1.12] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs] 0.88]]
-lassign [dict get $corner_views $timing_corner] corner_cell_lib corner_macro_libs corner_scale
+  slow [list $cell_lib $macro_libs] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [string map {slow_1p08V_125C fast_1p32V_m55C} $macro_libs]]]
+lassign [dict get $corner_views $timing_corner] corner_cell_lib corner_macro_libs
 read_liberty $corner_cell_lib
 foreach lib $corner_macro_libs {
   read_liberty $lib
@@ -26,21 +24,8 @@ if {$timing_repair} {
 }
 
 # SCALED EXTRACTION
-proc read_scaled_spef {spef scale work corner} {
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-    error "no *C_UNIT 1 PF line in $spef"
-  }
-  file mkdir $work
-  set scaled $work/[file rootname [file tail $spef]]_$corner.spef
-  set stream [open $scaled w]
-  puts -nonewline $stream $text
-  close $stream
-  read_spef $scaled
-}
-read_scaled_spef $timing_spef $corner_scale $timing_work $timing_corner
+source [file dirname [info script]]/corner_spef.tcl
+read_corner_spef $timing_spef $timing_corner $timing_work
 
 # CONSTRAINTS
 # The SDC is read after the extraction, since its port delays refer to the

@@ -14,7 +14,7 @@ ECO_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*'
 # The patched RTL is listed when a recipe runs, after the copy exists.
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
-.PHONY: eco-src eco-synth eco eco_flags eco_fill eco_gds eco-timing eco-margins eco-spare-check eco-test eco-cases bad-flags clean-eco
+.PHONY: eco-src eco-synth eco-base eco eco_flags eco_fill eco_gds eco-timing eco-margins eco-spare-check eco-test eco-cases bad-flags clean-eco
 
 # PATCHED SOURCES
 # The copy is patched in a folder of its own and takes its place only when
@@ -47,13 +47,33 @@ $(ECO)/1_synth.v: $(ECO_STAMPS)/synth | $(ECO_SRC)/patched.txt
 
 eco-synth: $(ECO)/1_synth.v
 
+# RELEASE 1.3 BASE
+# The change is made on release 1.3's masks, so the rebuilt base's final DEF
+# must be the one that every build of release 1.3 wrote.
+BASE_DEF := $(BUILD)/final.def
+BASE_DEF_SHA256 := 7c49f37614c95500200ddd13fac80361ef058569fa705a3097f7eccb794d47ad
+
+define base_check
+(actual=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+if [ "$$actual" = "$(BASE_DEF_SHA256)" ]; then echo "PASS: $(1) is release 1.3's final DEF (sha256 $$actual)"; \
+else echo "FAIL: $(1) has sha256 $$actual and is not release 1.3's final DEF ($(BASE_DEF_SHA256))"; exit 1; fi)
+endef
+
+$(ECO_REPORTS)/base_check.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call base_check,$(BASE_DEF)) > $@.new; status=$$?; cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-base: $(ECO_REPORTS)/base_check.txt
+
 # METAL-ONLY CHANGE
 # The gate list is made of spares found by query on the base's final
 # database, the flags are connected one at a time, and only the nets whose
 # pins changed are routed, with every other wire held.
 $(REPORTS)/scan_order.txt: $(BUILD)/6_scan_stitch.odb ;
 
-$(ECO_STAMPS)/flags: flow/eco_flags.py $(ECO_GATES) $(BUILD)/final.odb $(REPORTS)/scan_order.txt FORCE
+$(ECO_STAMPS)/flags: flow/eco_flags.py $(ECO_GATES) $(BUILD)/final.odb $(REPORTS)/scan_order.txt $(ECO_REPORTS)/base_check.txt FORCE
 	$(call stamp)
 
 $(ECO)/1_flags.odb: $(ECO_STAMPS)/flags
@@ -131,7 +151,7 @@ $(ECO_REPORTS)/spare_check.txt: $(REPORTS)/spare_groups.txt $(ECO_FINAL_ODB) flo
 
 eco-spare-check: $(ECO_REPORTS)/spare_check.txt
 
-eco: $(ECO_FINAL_GDS) $(ECO)/1_synth.v $(ECO_REPORTS)/spare_check.txt
+eco: $(ECO_REPORTS)/base_check.txt $(ECO_FINAL_GDS) $(ECO)/1_synth.v $(ECO_REPORTS)/spare_check.txt
 
 clean-eco:
 	rm -rf $(ECO)
@@ -150,13 +170,16 @@ eco-test: $(ECO_SRC)/patched.txt
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/ci_signoff_eco
 
 # BAD INPUTS
-# The spare check without the change table and with a wrong net in it, the
-# bound on hold through the change, the stage with a reach that no spare
-# meets, and the margin comparison of the base against itself, which passes.
+# A base DEF with one cell moved, the spare check without the change table
+# and with a wrong net in it, the bound on hold through the change, the stage
+# with a reach that no spare meets, and the margin comparison of the base
+# against itself, which passes.
 ECO_CASES := $(ECO)/cases
+MOVE_ONE_CELL := sed '/ + PLACED ( /{s// + PLACED ( 1/;:rest;n;b rest}'
 
 eco-cases: $(ECO_FINAL_ODB)
 	@mkdir -p $(ECO_CASES)
+	$(call fails,eco_base_moved,$(MOVE_ONE_CELL) $(BASE_DEF) > $(ECO_CASES)/final.def && $(call base_check,$(ECO_CASES)/final.def),is not release 1.3's final DEF)
 	$(call fails,eco_spare_untabled,INPUT=$(ECO_FINAL_ODB) SPARE_GROUPS=$(REPORTS)/spare_groups.txt $(PINNED) flow/check_spares.tcl,is not tied by a spare tie)
 	$(call fails,eco_spare_wrong_net,sed 's/D=eco_write_error_next/D=eco_read_error_next/' $(ECO_REPORTS)/eco_change_table.txt > $(ECO_CASES)/change_table.txt && INPUT=$(ECO_FINAL_ODB) SPARE_GROUPS=$(REPORTS)/spare_groups.txt CHANGE=$(ECO_CASES)/change_table.txt $(PINNED) flow/check_spares.tcl,not eco_read_error_next as the change table gives)
 	$(call fails,eco_timing_hold_bound,($(subst $(ECO_TIMING)/eco_fast,$(ECO_CASES)/hold_bound,$(subst HOLD_MIN=$(ECO_HOLD_MIN),HOLD_MIN=0.5,$(call eco_corner,$(ECO_FINAL_ODB),$(ECO)/final.spef,fast,eco,CHANGE=$(ECO_REPORTS)/eco_change_table.txt REROUTED=$(ECO_REPORTS)/eco_rerouted.txt))); status=$$?; cat $(ECO_CASES)/hold_bound.log; exit $$status),is under 0.5 ns)

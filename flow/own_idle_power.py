@@ -197,7 +197,7 @@ def session(work, database, parasitics, sdc, corner, window):
     log = work / f"{window}_{corner}_power.log"
     run(["openroad", "-no_init", "-threads", "1", "-exit", "flow/own_idle_power.tcl"], log, 3600,
         {"INPUT": str(database), "SPEF": str(parasitics or ""), "SDC": sdc, "CORNER": corner, "THREADS": "1",
-         "VCD": str(work / f"{window}_activity.vcd"), "SCOPE": SCOPE, "REPORT": str(report)})
+         "WORK": str(work / f"{window}_{corner}_extraction"), "VCD": str(work / f"{window}_activity.vcd"), "SCOPE": SCOPE, "REPORT": str(report)})
     text = log.read_text(errors="replace")
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
@@ -302,7 +302,8 @@ def report(arguments, plusargs, windows, results, seconds, limit):
     print("Every figure is an estimate. The activity comes from a zero-delay simulation of the netlist, which has "
           "no glitches, so the logic column is low most of all.")
     if arguments.spef:
-        print("The wire loads come from that SPEF, which has one extraction corner, at all three corners.")
+        print("The wire loads come from that SPEF with its capacitance scaled by 1.12 at the slow corner and by 0.88 "
+              "at the fast one, as sign-off's extraction is, and as written at the typical corner.")
     else:
         print("No SPEF was given, so the wire loads are placement estimates and the clocks are ideal, without the "
               "clock tree's slews.")

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/corner_spef.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 foreach name {INPUT SDC VCD SCOPE REPORT CORNER} {
@@ -52,7 +53,7 @@ if {$extracted} {
 }
 read_sdc $::env(SDC)
 if {$extracted} {
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF) $::env(CORNER) $::env(WORK)
   puts "parasitics read from $::env(SPEF), propagated clocks"
 } else {
   source $platform/setRC.tcl

@@ -6,6 +6,8 @@ import sys
 import time
 from pathlib import Path
 
+from pending_rows import judge, pending_keys
+
 
 def run(command, log):
     started = time.time()
@@ -24,16 +26,6 @@ def last(lines, *patterns):
         if found:
             return found[-1]
     return ""
-
-
-def pending_keys(path):
-    if not Path(path).is_file():
-        return set()
-    keys = set()
-    for line in Path(path).read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
 
 
 def main():
@@ -142,7 +134,7 @@ def main():
     for name, result, seconds, verdict in verdicts:
         table.append(f"{name:<{width}} {result:<6} {seconds:>6.0f}s  {verdict}")
     for name, result, seconds, figure, key in rows:
-        listed = " (listed in signoff/pending)" if result == "FAIL" and key in pending else ""
+        listed = " (listed in signoff/pending)" if result == "FAIL" and name in pending else ""
         table.append(f"{name:<{width}} {result:<6} {seconds:>6.0f}s  {figure}{listed}")
 
     # Hand-off set, listed only when this run's views passed their checks
@@ -152,17 +144,12 @@ def main():
         files = listing.read_text().splitlines()
         table.append(f"hand-off set of {build}: {len(files)} files, each with its size in bytes and its sha256")
         table += [f"  {line}" for line in files]
-    failed = [row[0] for row in verdicts + rows if row[1] == "FAIL"]
-    if failed:
-        table.append(f"FAIL: {', '.join(failed)}")
-    elif any(row[1] == "OPEN" for row in verdicts):
-        table.append("OPEN: every own check passes, and sign-off fails only on its pending rows")
-    else:
-        table.append("PASS: every sign-off run and every own check")
+    lines, status = judge([(row[0], row[1]) for row in verdicts + rows], pending)
+    table += lines
     Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.summary).write_text("\n".join(table) + "\n")
     print("\n".join(table))
-    return 1 if failed else 0
+    return status
 
 
 if __name__ == "__main__":

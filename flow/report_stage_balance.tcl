@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/corner_spef.tcl
 set_thread_count 4
 
 read_db $::env(INPUT)
@@ -8,16 +9,17 @@ foreach lib $macro_libs {
 }
 
 # PARASITICS
-# On the final layout the clocks are propagated and the wires extracted, so an
-# arrival includes its launch clock's insertion delay.
+# On the final layout the clocks are propagated and the wires extracted at
+# sign-off's slow corner, so an arrival includes its launch clock's insertion
+# delay.
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 if {$routed} {
-  read_spef $::env(SPEF)
-  set clocking "propagated clocks, extracted wires"
+  read_corner_spef $::env(SPEF) slow $::env(WORK)
+  set clocking "propagated clocks, extracted wires scaled as sign-off's"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

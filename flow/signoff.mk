@@ -13,7 +13,7 @@ POWER_SPEF ?= $(wildcard $(POWER_DB:.odb=.spef))
 POWER_DESIGN ?= design.json
 FLOORPLAN_DB ?= $(CHECKED)
 
-.PHONY: four-state lane-latency idle-power floorplan-check own-cases signoff
+.PHONY: four-state lane-latency idle-power floorplan-check own-cases pending-cases signoff
 
 # Each check keeps its log in $(CHECK_LOGS) and its result in $(CHECK_REPORTS).
 # The checks name no flow stage as a prerequisite, so that a check never starts
@@ -53,6 +53,14 @@ own-cases:
 	$(call fails,own_four_state_tlast,patch -s -o - rtl/dmas_fir.sv tests/cases/own_four_state_tlast.patch > $(CASES)/own_four_state_tlast.sv && python3 flow/own_four_state.py --work $(CASES)/own_four_state_tlast --rtl $(filter-out rtl/dmas_fir.sv,$(RTL)) $(CASES)/own_four_state_tlast.sv,unknown control output samples after reset (m_axis_pixel_tlast))
 	$(call fails,own_lane_latency_skip,INPUT=$(DETAILED) OUTPUT=$(CASES)/own_lane_latency_skip.odb $(OPENROAD) tests/cases/own_lane_latency_skip.tcl && INPUT=$(CASES)/own_lane_latency_skip.odb $(OPENROAD) flow/own_lane_latency.tcl,lane 3: a path of 8 edges)
 	$(call fails,own_idle_power_ungated,INPUT=$(DETAILED) OUTPUT=$(CASES)/own_idle_power_ungated.odb $(OPENROAD) tests/cases/own_idle_power_ungated.tcl && python3 flow/own_idle_power.py --db $(CASES)/own_idle_power_ungated.odb --sdc $(FUNC_SDC) --work $(OWN)/cases/idle_power_ungated,is over the 15.0% limit)
+
+# PENDING LIST
+# The own-check table of release 1.4's run, whose eco-margins failed, must fail
+# against a pending list without its row, and the table with that check
+# passing must fail against the list that has one.
+pending-cases:
+	$(call fails,own_pending_unlisted,python3 flow/pending_rows.py --table tests/cases/own_pending_unlisted.txt --pending /dev/null,eco-margins failed and has no row in signoff/pending)
+	$(call fails,own_pending_stale,sed 's/^eco-margins            FAIL/eco-margins            PASS/' tests/cases/own_pending_unlisted.txt > $(CASES)/own_pending_stale.txt && python3 flow/pending_rows.py --table $(CASES)/own_pending_stale.txt --pending signoff/pending,signoff/pending lists eco-margins)
 
 # FRAME AT THE TILE LIMIT
 # The bench's run test=frame reads a frame of 512 tiles and the model's pixel stream for it from

@@ -61,10 +61,10 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_BUILD)/stamps/handoff flow/12_abstract.tcl f
 	@grep -E "^(PASS|FAIL)" $(HANDOFF_BUILD)/logs/13_check_lef.log
 
 # TIMING MODELS
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_BUILD)/stamps/handoff flow/12_views.tcl flow/13_handoff_liberty.py flow/13_check_liberty.tcl flow/kit.tcl \
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_BUILD)/stamps/handoff flow/12_views.tcl flow/corner_spef.tcl flow/13_handoff_liberty.py flow/13_check_liberty.tcl flow/kit.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run,12_views_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
+	$(call run,12_views_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) WORK=$(HANDOFF_WORK)/$*_lib SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
 	  MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) LAYOUT=$(LAYOUT_DEF) \
 	  RAW=$(HANDOFF_WORK)/$*.raw.lib LIBERTY=$@ $(PINNED) flow/12_views.tcl,$(HANDOFF_BUILD))
 	$(call run,13_check_liberty_$*,INPUT=$(LAYOUT_ODB) LIBERTY=$@ VOLTAGE=$(VOLTAGE_$(call view_corner,$*)) \
@@ -74,20 +74,34 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_BUILD)/stamps/handoff flow/12_views.tcl fl
 # CONSTRAINTS
 # Each mode and corner gets its own SDC with the port delays as numbers. It is
 # read back by OpenSTA on the hand-off netlist and parasitics alone, and its
-# port slacks must equal those of the committed SDC on the final layout.
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/stamps/handoff flow/13_handoff_sdc.tcl flow/13_check_sdc.tcl flow/13_port_slacks.tcl flow/kit.tcl \
+# port slacks must equal those of the committed SDC on the final layout, both
+# on the extraction scaled for the corner.
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_BUILD)/stamps/handoff flow/13_handoff_sdc.tcl flow/13_check_sdc.tcl flow/13_port_slacks.tcl flow/corner_spef.tcl flow/kit.tcl \
   $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run,13_handoff_sdc_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
+	$(call run,13_handoff_sdc_$*,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) WORK=$(HANDOFF_WORK)/$*_sdc SDC=constraints/$(DESIGN).$(call view_mode,$*).sdc \
 	  CORNER=$(call view_corner,$*) REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt LAYOUT=$(LAYOUT_DEF) OUTPUT=$@ $(PINNED) flow/13_handoff_sdc.tcl,$(HANDOFF_BUILD))
-	$(call run,13_check_sdc_$*,CORNER=$(call view_corner,$*) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef \
+	$(call run,13_check_sdc_$*,CORNER=$(call view_corner,$*) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef WORK=$(HANDOFF_WORK)/$*_check \
 	  SDC=$@ REFERENCE=$(HANDOFF_WORK)/$*.slacks.txt $(STA) flow/13_check_sdc.tcl,$(HANDOFF_BUILD))
 	@sed -n '/^group/,$$p' $(HANDOFF_BUILD)/logs/13_check_sdc_$*.log | tee $(HANDOFF_BUILD)/reports/handoff_sdc_$*.txt
+
+# CORNERS OF THE CONSTRAINTS
+# The port slacks of each slow and fast SDC's session must equal those of the
+# repair stages' session, whose extraction is scaled as sign-off's.
+HANDOFF_CORNER_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_BUILD)/reports/handoff_corner_$(mode)_$(corner).txt))
+
+define corner_check
+INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=constraints/$(DESIGN).$(1).sdc CORNER=$(2) WORK=$(3) REFERENCE=$(4) $(PINNED) flow/13_check_corner.tcl
+endef
+
+$(HANDOFF_BUILD)/reports/handoff_corner_%.txt: $(HANDOFF)/$(DESIGN)_%.sdc flow/13_check_corner.tcl flow/corner_timing.tcl flow/corner_spef.tcl
+	$(call run,13_check_corner_$*,$(call corner_check,$(call view_mode,$*),$(call view_corner,$*),$(HANDOFF_WORK)/$*_corner,$(HANDOFF_WORK)/$*.slacks.txt),$(HANDOFF_BUILD))
+	@sed -n '/^group/,$$p' $(HANDOFF_BUILD)/logs/13_check_corner_$*.log | tee $@
 
 # HAND-OFF SET
 # Every view present and not empty, the copies equal to the layout's own
 # files, and the listing with sizes and checksums in $(HANDOFF_LISTING).
-handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%) $(HANDOFF_CORNER_CHECKS)
 	@python3 flow/13_handoff_list.py --folder $(HANDOFF) --manifest $(DESIGN).sha256 --listing $(HANDOFF_LISTING) \
 	  --copy $(DESIGN).gds=$(LAYOUT_GDS) --copy $(DESIGN).v=$(LAYOUT_NETLIST) --copy $(DESIGN).spef=$(LAYOUT_SPEF) \
 	  $(HANDOFF_FILES)
@@ -98,7 +112,7 @@ views: handoff
 # Each read-back check must fail on a view that its case in tests/cases spoils,
 # and say why. The constraints are checked against the slow corner's own slacks.
 define sdc_check
-CORNER=slow NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef SDC=$(1) REFERENCE=$(HANDOFF_WORK)/func_slow.slacks.txt $(STA) flow/13_check_sdc.tcl
+CORNER=slow NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef WORK=$(CASES)/handoff_sdc_scaled SDC=$(1) REFERENCE=$(HANDOFF_WORK)/func_slow.slacks.txt $(STA) flow/13_check_sdc.tcl
 endef
 
 handoff-cases: handoff
@@ -108,4 +122,5 @@ handoff-cases: handoff
 	$(call fails,handoff_sdc_budget,python3 tests/cases/handoff_sdc_budget.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_budget.sdc && $(call sdc_check,$(CASES)/handoff_sdc_budget.sdc),s_axis_delay_. in setup: worst slack)
 	$(call fails,handoff_sdc_unmatched,python3 tests/cases/handoff_sdc_unmatched.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_unmatched.sdc && $(call sdc_check,$(CASES)/handoff_sdc_unmatched.sdc),port 's_axis_sample_tredy' not found)
 	$(call fails,handoff_sdc_unconstrained,python3 tests/cases/handoff_sdc_unconstrained.py $(HANDOFF)/$(DESIGN)_func_slow.sdc $(CASES)/handoff_sdc_unconstrained.sdc && $(call sdc_check,$(CASES)/handoff_sdc_unconstrained.sdc),missing set_output_delay)
+	$(call fails,handoff_corner_nominal,INPUT=$(LAYOUT_ODB) SPEF=$(LAYOUT_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(CASES)/handoff_corner_nominal.txt FLOW=flow $(PINNED) tests/cases/handoff_corner_nominal.tcl && $(call corner_check,func,slow,$(CASES)/handoff_corner_scaled,$(CASES)/handoff_corner_nominal.txt),in the views' session)
 	$(call fails,handoff_listing_truncated,python3 tests/cases/handoff_listing_truncated.py $(HANDOFF) $(CASES)/handoff_listing_truncated && python3 flow/13_handoff_list.py --folder $(CASES)/handoff_listing_truncated --manifest $(DESIGN).sha256 --listing $(CASES)/handoff_listing_truncated.txt --copy $(DESIGN).gds=$(LAYOUT_GDS) $(HANDOFF_FILES),$(DESIGN).gds differs from $(LAYOUT_GDS))
