@@ -207,7 +207,7 @@ flow-cases: $(CHECKED) $(DETAILED)
 test:
 	@failed=""; \
 	python3 -m pytest -q tests/test_model.py || failed="$$failed model"; \
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci_signoff || failed="$$failed bench"; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci_signoff || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory ci-flow || failed="$$failed ci-flow"; \
 	$(MAKE) --no-print-directory flow-cases || failed="$$failed flow-cases"; \
 	$(MAKE) --no-print-directory frame-bench || failed="$$failed frame-bench"; \

@@ -98,7 +98,7 @@ RELEASE ?=
 # patience does not lengthen. The proof of u_finalize.increment_5 stuck at 1
 # was cut off in four whole runs on a loaded machine and once on 8 cores
 # (25 of 30 caught, under the 85% bar), and passed alone and on 4 cores, so
-# the command runs on 4.
+# the command runs on 4, here and in make test.
 SIGNOFF_JOBS ?= 4
 
 # The base is built and judged first, with the spare check of every stage
