@@ -217,7 +217,7 @@ Clocks
 
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints, and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.3 layout, record run of commit 0180940).
+The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints and sign-off's extraction scaling (1.12 slow, 0.88 fast), and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.4 layout, working build of commit 0783865). The earliest ``s_axil_aclk`` registers are the two ``STATUS`` error flags, on their own branch (Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -226,16 +226,16 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - ``clk`` min / mean / max
      - ``s_axil_aclk`` min / mean / max
    * - slow (1.08 V, 125 C)
-     - 3.004 / 3.236 / 3.460 ns
-     - 3.349 / 3.406 / 3.462 ns
+     - 3.092 / 3.345 / 3.577 ns
+     - 2.904 / 3.469 / 3.533 ns
    * - typical (1.20 V, 25 C)
-     - 1.910 / 2.052 / 2.223 ns
-     - 2.097 / 2.133 / 2.172 ns
+     - 1.909 / 2.052 / 2.223 ns
+     - 1.794 / 2.145 / 2.190 ns
    * - fast (1.32 V, -40 C)
-     - 1.295 / 1.380 / 1.528 ns
-     - 1.425 / 1.445 / 1.474 ns
+     - 1.255 / 1.337 / 1.474 ns
+     - 1.207 / 1.434 / 1.467 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.3 layout has 0.257 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.383 ns the other way at the fast corner (``make clock-report``, record run of commit 0180940), against 0.290 and 0.415 ns on release 1.2's, so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are at least 6.89 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.4 layout has 0.233 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.413 ns the other way at sign-off's fast corner (``make clock-report``, working build of commit 0783865), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are at least 6.37 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------

@@ -8,7 +8,9 @@ The picture is the routed layout of release 1.4, from the working build of commi
 
 ## Status
 
-**Release 1.4 is commit d88339e.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt), and every cell and its place, the fill, the pins and the layers above Metal5 are release 1.3's, which sign-off's frozen check holds. `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. It is **signed off** by the sign-off command at both levels: `make signoff RELEASE=1` from a clean checkout of d88339e gave SIGNOFF PASS with `--release` for the base (30 passed) and for the ECO (30 passed), every figure equal to the record, and a clean build of the same commit wrote the same ECO DEF, GDS and hand-off set (runs/release_1_4.rst). Every project check on the release layout passed but one, the margins away from the change, which is missed and listed below, so make signoff ends with FAIL for that target alone. The pending list is empty.
+**Release 1.4 is the layout of commit d88339e with the hand-off views of commit 0783865.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt). `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. `make eco` stops unless the rebuilt base's final DEF has release 1.3's sha256 (`7c49f376...`, `BASE_DEF_SHA256` in flow/eco.mk), and sign-off's frozen check holds the ECO to that rebuilt base: every cell and its place, the fill, the pins, the outline and the layers above Metal5.
+
+**Release 1.4 is not signed off.** The margins away from the change are missed (49.2 ps at the slow corner and 14.1 ps at the fast one, against 10 ps) and stand in signoff/pending with their figure and cause, so make signoff ends with "OPEN, not signed off". In `make signoff RELEASE=1` from a clean checkout of 0783865 the base gave SIGNOFF PASS with `--release` (30 passed) and wrote release 1.3's DEF; the ECO's sign-off and own checks of that run are not recorded yet (runs/release_1_4_views.rst). The working build of 0783865 wrote d88339e's ECO DEF, GDS and layout-side hand-off files, and every project check run on it passed but the margins away from the change. Its slow and fast Liberty views, hand-off SDCs, clock figures and stage balance read the extraction scaled as sign-off's (1.12 at the slow corner, 0.88 at the fast one).
 
 The ECO's sign-off on the working build of d88339e (`signoff run signoff/daisy_dmas_eco.toml --record`) gave SIGNOFF PASS with 30 checks passing and wrote its rows of runs/signoff.csv; every project check on that layout passed but the margins away from the change (below). runs/eco_error_flags.rst records the change table, the routing, the flags' clock path, the sign-off and own checks, and the before-and-after table.
 
@@ -20,25 +22,26 @@ Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout o
 | 1.1 | 41929e9 | power and area recovery on a new layout | runs/release_1_1.rst |
 | 1.2 | 2fcba28 | `SATURATED` added to release 1.1's layout as a functional ECO; its make signoff builds release 1.1's base and then the ECO | runs/release_1_2.rst |
 | 1.3 | 461b6fd | release 1.2's function on a new full-layer layout with 748 spare cells; its make signoff builds and judges that layout alone, and it is the base of release 1.4 | runs/release_1_3.rst, runs/spare_base.rst |
+| 1.4 | d88339e | the layout of release 1.4, with views, clock figures and stage balance read at nominal extraction | runs/release_1_4.rst, runs/eco_error_flags.rst |
 
-Release 1.4 figures (sign-off and the project's own checks on the release run of d88339e, equal to the ECO's record on the working build), with release 1.3's beside those that moved:
+Release 1.4 figures, with release 1.3's beside those that moved. Sign-off's figures are those of the release run of d88339e (runs/release_1_4.rst), whose layout the working build of 0783865 wrote again. The clock figures and the stage balance come from the working build of 0783865 and read the extraction scaled as sign-off's, release 1.3's on its layout in the same build:
 
 | figure | limit or target | release 1.4 | release 1.3 |
 |---|---|---|---|
 | setup, func, slow corner | at least +0.946 ns kept | +1.291 ns | |
 | setup through the change, func, slow | at least +0.946 ns | +4.875 ns | |
 | hold, fast corner, and through the change | at least +0.05 ns | +0.060 ns (the flags' read multiplexer into `s_axil_rdata[2]`) | +0.060 ns |
-| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.252 / +0.392 ns | +0.257 / +0.383 ns |
-| clk register skew, slow corner | as in release 1.3 (limit 0.5 ns) | 0.456 ns | 0.455 ns |
-| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.188 ns | +0.170 ns |
+| hold between the clocks, fast, clk to s_axil_aclk / s_axil_aclk to clk | at least +0.188 / +0.287 ns | +0.233 / +0.413 ns | +0.238 / +0.405 ns |
+| clk register skew, slow corner | as in release 1.3 (limit 0.5 ns) | 0.485 ns | 0.484 ns |
+| s_axil_aclk insertion against clk's, slow | within 0.3 ns | +0.124 ns | +0.104 ns |
 | port skew (sign-off), clk / s_axil_aclk | at most 0.5 / 0.6 ns | 0.176 / 0.565 ns | 0.176 / 0.066 ns |
-| stage balance | as in release 1.3 (limit 1.5 ns) | 1.383 ns | 1.384 ns |
+| stage balance, slow corner | as in release 1.3 (limit 1.5 ns) | 1.432 ns | 1.433 ns |
 | lane latency | 9 in every lane | 9 in every lane | |
 | idle power ratio, typical | within 1% of release 1.3's (limit 15%) | 6.54% (estimate) | 6.45% |
 | busy standard-cell power, typical | within 1% of release 1.3's | 26.96 mW (-1.0%, estimate) | 27.22 mW |
 | static IR drop | within 1% of release 1.3's (limit 2% per rail) | 0.046% | |
 | power, func, typical workload | | 63.37 mW | 63.36 mW |
-| endpoints away from the change, slack against release 1.3's | within 10 ps | 49.2 ps slow, 14.1 ps fast (missed, 15 endpoints) | |
+| endpoints away from the change, slack against release 1.3's | within 10 ps | 49.2 ps slow, 14.1 ps fast (missed, 15 endpoints, in signoff/pending) | |
 | tile time | at most 88,500 cycles | 88,064 | |
 | scan shift simulation | every chain at its length | 8 chains, 774 shifts, chain 7 at 242 flops | chain 7 at 240 flops |
 | cells added, removed, resized or moved; nets rerouted | none; | none; 42 | |
@@ -49,17 +52,16 @@ Release 1.4 figures (sign-off and the project's own checks on the release run of
 | DRC, LVS, antennas, equiv (against the patched RTL's synthesis), rtl, frozen (release 1.3's cells, places, fill, pins, outline and layers above Metal5) | clean | clean | |
 | timing correlation, flow against sign-off, 8 worst paths of each check and mode | within 50 ps | 0.0 ps at most | |
 
-Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with twelve runs passing bit-exact on the RTL and both netlists, the constraints of both modes, release 1.3's layout with its spare cells and its sign-off, the `STATUS` flags as patches to a copy of the RTL, model and bench with twelve bench runs passing on the patched RTL and both netlists, five planted faults in the flags, the metal-only change made from the spares by query with its change table, the flags' ungated clock, scan stitching and reset, routing of the changed nets alone, and the ECO's sign-off with its frozen check.
+Closed: the specification, interface and integration notes and the review table, the reference model and its tests, the full-size RTL, the testbench with twelve runs passing bit-exact on the RTL and both netlists, the constraints of both modes, release 1.3's layout with its spare cells and its sign-off, the `STATUS` flags as patches to a copy of the RTL, model and bench with twelve bench runs passing on the patched RTL and both netlists, five planted faults in the flags, the metal-only change made from the spares by query with its change table, the flags' ungated clock, scan stitching and reset, routing of the changed nets alone, the ECO's sign-off with its frozen check, the check of the rebuilt base against release 1.3's DEF, and the slow and fast views, hand-off SDCs, clock figures and stage balance at sign-off's extraction scaling.
 
 Open:
 
-- Paths away from the change keep their slack within 10 ps of release 1.3's, except 14 setup endpoints in lane 1 and the sequencer beside the change (11 to 49 ps lost, at 6.2 to 8.4 ns of slack) and one hold endpoint (14 ps gained), by coupling to the new wires and to the 5 neighbouring wires that the router moved (runs/eco_error_flags.rst, Margins away from the change).
+- Paths away from the change keep their slack within 10 ps of release 1.3's (signoff/pending), except 14 setup endpoints in lane 1 and the sequencer beside the change (11 to 49 ps lost, at 6.2 to 8.4 ns of slack) and one hold endpoint (14 ps gained), by coupling to the new wires and to the 5 neighbouring wires that the router moved (runs/eco_error_flags.rst, Margins away from the change).
 - Every other wire was to be held. The router moved 5 neighbouring nets to reach the new pins, since holding them as special nets left 4 to 18 shorts at the spares' outputs in three rounds and the router crashed without its own pin access step.
 - The flags hang on a spare `sg13g2_buf_4` on `net12172`, above the delay buffers that pad the handshake clusters, since no ungated cluster with room lay within a cluster's span. They are clocked 0.565 ns ahead of the mean of the other `s_axil_aclk` registers at the slow corner, which raises `s_axil_aclk`'s port skew from 0.066 to 0.565 ns (limit 0.6 ns) and takes a delay cell on the scan hop. A tap below the delay buffers, tried on a scratch build, clocked the flags with the others and gave +0.138 ns of hold through the change, but moved 228 endpoints away from the change by more than 10 ps, and was not taken.
 - The idle ratio rose from 6.45% to 6.54% of the busy power (+1.4% of the figure), above the 1% aimed at, and the busy power fell by 1.0%.
 - The flags keep their spare names, so the floorplan and scan check counts them among the skipped spares and not among the scan flops.
-- From release 1.3, still open: the clk register skew (0.456 ns against the aim of 0.36 ns) and the stage balance (1.383 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit, which make signoff meets by giving the command 4 cores.
-- The release 1.3 record gave its final DEF's sha256 as `e701fbd3...`; the three builds wrote `7c49f376...`, which the record now gives.
+- From release 1.3, still open: the clk register skew (0.485 ns at sign-off's slow corner against the aim of 0.36 ns) and the stage balance (1.432 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit, which make signoff and make test meet by giving the command 4 cores (a CI run on 4 cores of a fully loaded machine without that setting caught 25 of 30).
 
 ## Using the repository
 
@@ -69,11 +71,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), and the early sign-off run on the placed database. It took 12.3 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores shared with a layout build (commit 6484b67).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants -j 4` (4 cores, as make signoff gives the mutant proofs), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), the pending-list cases (`make pending-cases`), and the early sign-off run on the placed database. It took 13.9 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores shared with a layout build (commit 91ee599).
 
-`make signoff` builds release 1.3's layout from a clean checkout (`make route`) and runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`). It then makes the release 1.4 change on that layout (`make eco`: the patched copy in `build/eco/src`, its synthesis for the equivalence check, the metal-only stage `flow/eco_flags.py`, fill, GDS and the spare check against the change table), runs `signoff run signoff/daisy_dmas_eco.toml`, whose frozen table holds release 1.3's cells, places, fill, pins, outline and the layers above Metal5, and runs the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched copy, the clone record, timing through the change and the margins away from it). It closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`. `make signoff RECORD=1` also writes the runs' figures to runs/signoff.csv, and `RELEASE=1` holds the runs to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
+`make signoff` builds release 1.3's layout from a clean checkout (`make route`) and runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`). It then makes the release 1.4 change on that layout (`make eco`: the check of the base's final DEF against release 1.3's sha256, the patched copy in `build/eco/src`, its synthesis for the equivalence check, the metal-only stage `flow/eco_flags.py`, fill, GDS and the spare check against the change table), runs `signoff run signoff/daisy_dmas_eco.toml`, whose frozen table holds release 1.3's cells, places, fill, pins, outline and the layers above Metal5, and runs the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched copy, the clone record, timing through the change and the margins away from it). It closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`, and judges the table against signoff/pending (`flow/pending_rows.py`): a failing check without its row, or a row whose check passed, fails the run, and a run whose every failure has its row ends with "OPEN, not signed off". `make signoff RECORD=1` also writes the runs' figures to runs/signoff.csv, and `RELEASE=1` holds the runs to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
 
-Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, with the spare check of every stage after the insertion, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, doc/integration.rst), `make correlation` (sign-off's eight worst paths of each mode timed again in the repair sessions' own session), `make band-congestion` (the register file band's global-routing usage), `make spare-trial` (the scratch trial, outside make signoff), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, `make bad-rtl` (ten planted faults in the `SATURATED` logic, each of which must fail a bench run), `make eco-timing` and `make eco-margins` (timing through the release 1.4 change and away from it), `make bad-flags` (five planted faults in the flags), `make spare-trial-layers` (the scratch trial's configuration with the routed layers listed, which must fail), and the bad-input cases of the project's checks (`make eco-cases`, `make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`, `make clock-report-cases`, `make correlation-cases`, `make spare-check-cases`, `make open-nets-cases`).
+Other targets: `make timing` (the flow to detailed placement and its timing report), `make route` (the back end to `build/flow/final.odb`, `final.gds` and the per-corner timing, with the spare check of every stage after the insertion, flow/backend.mk), `make handoff` (the hand-off set in `build/flow/handoff/`, or of the ECO layout with `HANDOFF_BUILD=build/eco`, doc/integration.rst), `make correlation` (sign-off's eight worst paths of each mode timed again in the repair sessions' own session), `make band-congestion` (the register file band's global-routing usage), `make spare-trial` (the scratch trial, outside make signoff), `make clock-report`, `make stage-balance`, `make grid-picture`, `make placed-picture`, `make bad-rtl` (ten planted faults in the `SATURATED` logic, each of which must fail a bench run), `make eco-base` (the rebuilt base's final DEF against release 1.3's sha256), `make eco-timing` and `make eco-margins` (timing through the release 1.4 change and away from it), `make bad-flags` (five planted faults in the flags), `make spare-trial-layers` (the scratch trial's configuration with the routed layers listed, which must fail), and the bad-input cases of the project's checks (`make eco-cases`, `make own-cases`, `make handoff-cases`, `make frame-cases`, `make scan-sim-cases`, `make clock-report-cases`, `make correlation-cases`, `make spare-check-cases`, `make open-nets-cases`).
 
 ## Contents
 
