@@ -217,7 +217,7 @@ Clocks
 
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one source with aligned rising edges, because the paths between them are timed as synchronous single-cycle paths. Inside the block the ``s_axil_aclk`` tree's insertion delay is matched to ``clk``'s within 0.3 ns at every corner, so the chip balances the two clocks to the same arrival at the pins.
 
-The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints and sign-off's extraction scaling (1.12 slow, 0.88 fast), and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.4 layout, working build of commit 0783865). The earliest ``s_axil_aclk`` registers are the two ``STATUS`` error flags, on their own branch (Spare cells).
+The insertion delays below run from each clock pin to the clock pins of its registers, on the extracted final layout with the functional constraints and sign-off's extraction scaling (1.12 slow, 0.88 fast), and are the mean of the early and late arrivals under the 5% derate (``make clock-report`` on the release 1.4 layout, release run of commit 0783865). The earliest ``s_axil_aclk`` registers are the two ``STATUS`` error flags, on their own branch (Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ The insertion delays below run from each clock pin to the clock pins of its regi
      - 1.255 / 1.337 / 1.474 ns
      - 1.207 / 1.434 / 1.467 ns
 
-The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.4 layout has 0.233 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.413 ns the other way at sign-off's fast corner (``make clock-report``, working build of commit 0783865), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are at least 6.37 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
+The chip should balance each clock to its mean. The two pins stand about 740 um apart (Placement and pins), and the paths between the domains bound how far apart the chip may deliver their rising edges. ``s_axil_aclk`` may arrive at most 0.18 ns after ``clk`` at the pins, which is the hold slack from ``clk`` to ``s_axil_aclk`` at the fast corner (0.188 ns), and at most 0.28 ns before it, the hold slack the other way (0.287 ns). These two figures are those of release 1.0 and are kept: the release 1.4 layout has 0.233 ns of hold from ``clk`` to ``s_axil_aclk`` and 0.413 ns the other way at sign-off's fast corner (``make clock-report``, release run of commit 0783865), so the same tolerance holds with margin. Both figures already contain the block's 0.05 ns hold uncertainty, and the setup slacks between the domains are at least 6.37 ns at every corner. They are part of the hand-off: the flow repairs hold between the clocks against them (``flow/clock_tolerance.tcl``), and the clock report fails when the fast-corner slacks fall below 0.188 and 0.287 ns.
 
 Resets
 ------

@@ -38,7 +38,7 @@ Port group slacks of the func slow hand-off SDC's session on the base layout (re
 
 The first column is the case ``handoff_corner_nominal`` of ``make handoff-cases``, a session that reads the slow Liberty with the extraction as written and the SDC first, as the views did. The check fails on it with 20 of the 24 group slacks off. +1.2913 ns is sign-off's worst setup slack at the slow corner.
 
-Figures of the project's scripts on the release 1.4 layout, at nominal extraction (release run of d88339e) and at sign-off's scaling (working build of 0783865):
+Figures of the project's scripts on the release 1.4 layout, at nominal extraction (release run of d88339e) and at sign-off's scaling (release run of 0783865, equal in its working build):
 
 .. list-table::
    :header-rows: 1
@@ -83,4 +83,50 @@ The margins away from the change (runs/eco_error_flags.rst) stay missed: 49.2 ps
 Release run
 -----------
 
-Commit 0783865 was cloned from the working repository into an empty folder and built with ``taskset -c 0-7 make signoff RELEASE=1 FLOW_CPUS=3-6 ROUTE_CPUS=0-7 SIGNOFF_JOBS=4``, from 19:55 UTC. The flow took about 105 minutes beside other runs and wrote release 1.3's base DEF (``7c49f376...``). The base's sign-off gave ``SIGNOFF PASS daisy_dmas: 30 passed; not applicable: lock, rebuilt, levels, faults`` with ``--release`` in 1645 s, with the eco-margins row in signoff/pending. The ECO's part of the run is not recorded yet.
+Commit 0783865 was cloned from the working repository into an empty folder and built with ``taskset -c 0-7 make signoff RELEASE=1 FLOW_CPUS=3-6 ROUTE_CPUS=0-7 SIGNOFF_JOBS=4``, from 19:55 to 23:20 UTC, beside a working build and a CI run for the first 70 minutes. The flow wrote release 1.3's base DEF (``7c49f376...``), ``make eco`` passed its base check and wrote d88339e's ECO DEF (``e76fa8db...``) and GDS (``143bf1db...``), and the working build of 0783865 wrote the same files and the same hand-off set, file for file.
+
+The base's sign-off gave SIGNOFF PASS with ``--release``. The ECO's failed the mutant draw alone: 25 of 30 caught, under the 85% bar, because the proof of ``u_finalize.increment_5`` stuck at 1 (mutant 22) was cut off by the command's 20-second CPU limit (its proof log is empty), while the base's run of the same make signoff proved that mutant equivalent and caught 26 of 30. A second ``signoff run signoff/daisy_dmas_eco.toml -j 4 --release`` on the same build folder, with its own ``--out``, gave SIGNOFF PASS (30 passed; setup +1.2913 ns, hold +0.060133 ns, power 63.365 mW, as the record). The proofs' CPU limit is an open item of the README. The summary's judgement against signoff/pending fails the run on the unlisted ECO sign-off failure, and make signoff exits 2. From ``build/eco/reports/own_checks.txt``:
+
+.. code-block:: text
+
+   check                  result    time  figure
+   signoff daisy_dmas     PASS     1645s  SIGNOFF PASS daisy_dmas: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff daisy_dmas_eco FAIL     1465s  SIGNOFF FAIL daisy_dmas_eco (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+   scan-sim               PASS      673s  SCAN PASS 8 chains, 774 shifts
+   four-state             PASS       11s  PASS: no control output is unknown after both resets on rtl, 1_synth, final
+   lane-latency           PASS        3s  PASS: every path from E0 reaches the pixel sum register in exactly 9 edges in each of 6 lanes
+   idle-power             PASS      593s  idle ratio 6.54% at the typical corner (1.7639 mW idle against 26.9597 mW busy), 6.46% slow, 6.56% fast, limit 15.0%
+   stage-balance          PASS       22s  spread 1.432 ns, from E3-E4 at 7.562 ns to E7-E8 at 8.994 ns, limit 1.50 ns
+   clock-report           PASS       75s  PASS fast
+   correlation            PASS       82s  largest difference 0.0 ps over 32 paths, at _26907_/GATE (setup func slow)
+   floorplan-check        PASS        5s  flops 5206, without scan 0, latches 0, spare cells skipped 951
+   handoff                PASS      431s  PASS: 16 files in build/eco/handoff, listed in daisy_dmas.sha256
+   frame-bench            PASS      207s  FRAME PASS: test=frame bit-exact against the model on the RTL in 6 s
+   eco-timing             PASS       65s  typ: PASS
+   eco-margins            FAIL       35s  fast: largest difference away from the change 14.1 ps (limit 10 ps) (listed in signoff/pending)
+   clone record           PASS        0s  18 registers, 108 register copies, 122 copies of common gates, 0 tie cells.
+   FAIL: signoff daisy_dmas_eco failed and has no row in signoff/pending
+   FAIL: signoff daisy_dmas_eco, eco-margins; signoff/pending does not match the run
+
+Each own check passed but eco-margins, which stands in signoff/pending. Its figures are those of release 1.4's run: setup 49.2 ps at the slow corner over 14 endpoints, hold 14.1 ps at the fast corner at one. The hand-off set of the release run, with sizes in bytes and sha256. The GDS, LEF, netlist and SPEF are release 1.4's (runs/release_1_4.rst), and the twelve timing views and SDCs are new:
+
+.. code-block:: text
+
+   daisy_dmas.gds              45962844 143bf1db4b20a8c4b8700657ef369bfe5b9bda35f6939e1ca0a83fa11b2660c2
+   daisy_dmas.lef                520761 c4d273d95cf9aaa445a04c1c498a3d4d49b57dfa9549135f54cc475c28f2de09
+   daisy_dmas.v                 8386004 8e358cf3271c94bc1d7d9e062699f0574b3319c170a209e68320373f40bc60f3
+   daisy_dmas.spef             30663769 60069a98abe9f65254ab1fd459b8428e8c6c7958c1073d43228f40469fb9150d
+   daisy_dmas_func_slow.lib      237829 f20124920b4ceaf1afe9da1c5a8f88ea8a6aab47f79294d035e9a767f551cb53
+   daisy_dmas_func_typ.lib       237827 396617483685dbc99d948bedb8abffb374c7633b19a43a345765767006ab456e
+   daisy_dmas_func_fast.lib      237830 cc6cde19ed342dbd95efc9e3e39c6acefe2f1a26da79ae6ed1799cd5bbbe5cfa
+   daisy_dmas_shift_slow.lib     237995 efdc96778e04ebb0ca38fd80c301b6d4d87fd797c12e2c8baa88e9381ef16224
+   daisy_dmas_shift_typ.lib      237993 69d74a184383626b3bccfeee0444f6281119c09ab9d0a1cd58368d24ecbc2a5e
+   daisy_dmas_shift_fast.lib     237996 f1f7e28a9e206a83e84084db41b8f5f793e4c1acb42a5cccc2a78afdefcbcd9d
+   daisy_dmas_func_slow.sdc        5132 5fa8928320b0498ff4a395d9a7c0e31e17d703c47aa7e4558506081dad03fa2d
+   daisy_dmas_func_typ.sdc         5123 281e676e277fdb023c910fa770e72308e325c6984e5596eb34e6d57f30ab499a
+   daisy_dmas_func_fast.sdc        5113 87799ed37db8ce80ee31b7155b4e1f324c735b9039b5257bdc78c231ce48af15
+   daisy_dmas_shift_slow.sdc       5154 7dff701c0daffa6d774406d3cfe458d5daf2b86fa13e7f47d3a069c457719b3e
+   daisy_dmas_shift_typ.sdc        5146 22cfd94746f2c1b75ec2460530eea4a3fdf1d150c6ec186b0b842ef9063f4729
+   daisy_dmas_shift_fast.sdc       5136 f48f30cd813bb56609eb4021d40818bd0b86f5bf32e92cc5f15b6d314cb1ee09
+
+The bad-input cases were run on the working build of 0783865: ``make eco-cases`` (6 of 6, with ``eco_base_moved``), ``make handoff-cases HANDOFF_BUILD=build/eco`` (7 of 7, with ``handoff_corner_nominal``), ``make clock-report-cases`` (2 of 2) and ``make pending-cases`` (2 of 2), each failing as it should. ``make test`` passed in a clean clone of 91ee599 with an empty HOME in 13.9 minutes on 7 cores.

@@ -36,3 +36,4 @@ release 1.4 ECO: gate list with the flags on grid11's MUX2 and every other wire 
 release 1.4 ECO: first sign-off of the change without the scan hop delay cell (working build),d720bdb,full sign-off (SIGNOFF FAIL: hold -0.043 ns fast on READ_ERROR to s_axil_rdata[8]_reg/SCD; frozen 9 of 9),,,-0.043,,0,582098,eco_error_flags.rst
 release 1.4 ECO: record of the change (signoff run signoff/daisy_dmas_eco.toml --record on the working build),d88339e,full sign-off (SIGNOFF PASS; nets_rerouted 42; port skew s_axil_aclk 0.565 ns),+1.291,0,+0.060,0,0,582098,eco_error_flags.rst signoff.csv
 release 1.4: make signoff RELEASE=1 from a clean checkout (base and ECO sign-off; own checks on the ECO layout) and a second clean build of the same commit,d88339e,GDS and full sign-off with --release at both levels (SIGNOFF PASS and SIGNOFF PASS with record; same ECO DEF and hand-off set as the clean build; eco-margins FAIL at 49.2 ps),+1.291,0,+0.060,0,0,582098,release_1_4.rst eco_error_flags.rst
+release 1.4 views at sign-off's corners: make signoff RELEASE=1 from a clean checkout (base and ECO sign-off; own checks on the ECO layout) and a second ECO sign-off of the same build,0783865,GDS and full sign-off with --release at both levels (base SIGNOFF PASS; ECO SIGNOFF FAIL on mutants alone with one proof cut off then SIGNOFF PASS on the same build; same base DEF and ECO DEF and GDS as d88339e; stage balance 1.432 ns scaled; eco-margins FAIL 49.2 ps listed in signoff/pending),+1.291,0,+0.060,0,0,582098,release_1_4_views.rst

@@ -10,7 +10,7 @@ The picture is the routed layout of release 1.4, from the working build of commi
 
 **Release 1.4 is the layout of commit d88339e with the hand-off views of commit 0783865.** It is release 1.3's base layers with two sticky flags added to `STATUS` in the metal and via layers alone: `WRITE_ERROR` (bit 1), set by every write answered SLVERR, and `READ_ERROR` (bit 2), set by every read of an unmapped address, both cleared by a read of `STATUS` (doc/interface.rst, Registers). The change is a gate list of 16 of release 1.3's spare cells on named nets of its netlist (eco/error_flags.txt, eco/change_table.txt). `make signoff` builds release 1.3's base and judges it with signoff/daisy_dmas.toml, then makes the change on it and judges the result with signoff/daisy_dmas_eco.toml, then runs the project's own checks on the ECO layout. `make eco` stops unless the rebuilt base's final DEF has release 1.3's sha256 (`7c49f376...`, `BASE_DEF_SHA256` in flow/eco.mk), and sign-off's frozen check holds the ECO to that rebuilt base: every cell and its place, the fill, the pins, the outline and the layers above Metal5.
 
-**Release 1.4 is not signed off.** The margins away from the change are missed (49.2 ps at the slow corner and 14.1 ps at the fast one, against 10 ps) and stand in signoff/pending with their figure and cause, so make signoff ends with "OPEN, not signed off". In `make signoff RELEASE=1` from a clean checkout of 0783865 the base gave SIGNOFF PASS with `--release` (30 passed) and wrote release 1.3's DEF; the ECO's sign-off and own checks of that run are not recorded yet (runs/release_1_4_views.rst). The working build of 0783865 wrote d88339e's ECO DEF, GDS and layout-side hand-off files, and every project check run on it passed but the margins away from the change. Its slow and fast Liberty views, hand-off SDCs, clock figures and stage balance read the extraction scaled as sign-off's (1.12 at the slow corner, 0.88 at the fast one).
+**Release 1.4 is not signed off.** The margins away from the change are missed (49.2 ps at the slow corner and 14.1 ps at the fast one, against 10 ps) and stand in signoff/pending with their figure and cause, so make signoff ends with "OPEN, not signed off". In `make signoff RELEASE=1` from a clean checkout of 0783865 (runs/release_1_4_views.rst) the base gave SIGNOFF PASS with `--release` (30 passed) and wrote release 1.3's DEF, the ECO stage wrote d88339e's ECO DEF and GDS, and every project check on the ECO layout passed but the margins away from the change. The ECO's sign-off in that run failed the mutant draw alone, with one proof cut off by the command's CPU-time limit (25 of 30 caught), and a second sign-off of the same build with `--release` gave SIGNOFF PASS (30 passed), so make signoff itself ended with FAIL. Its slow and fast Liberty views, hand-off SDCs, clock figures and stage balance read the extraction scaled as sign-off's (1.12 at the slow corner, 0.88 at the fast one).
 
 The ECO's sign-off on the working build of d88339e (`signoff run signoff/daisy_dmas_eco.toml --record`) gave SIGNOFF PASS with 30 checks passing and wrote its rows of runs/signoff.csv; every project check on that layout passed but the margins away from the change (below). runs/eco_error_flags.rst records the change table, the routing, the flags' clock path, the sign-off and own checks, and the before-and-after table.
 
@@ -24,7 +24,7 @@ Earlier releases, each rebuilt by `make signoff RELEASE=1` in a clean checkout o
 | 1.3 | 461b6fd | release 1.2's function on a new full-layer layout with 748 spare cells; its make signoff builds and judges that layout alone, and it is the base of release 1.4 | runs/release_1_3.rst, runs/spare_base.rst |
 | 1.4 | d88339e | the layout of release 1.4, with views, clock figures and stage balance read at nominal extraction | runs/release_1_4.rst, runs/eco_error_flags.rst |
 
-Release 1.4 figures, with release 1.3's beside those that moved. Sign-off's figures are those of the release run of d88339e (runs/release_1_4.rst), whose layout the working build of 0783865 wrote again. The clock figures and the stage balance come from the working build of 0783865 and read the extraction scaled as sign-off's, release 1.3's on its layout in the same build:
+Release 1.4 figures (sign-off and the project's own checks on the release run of 0783865, sign-off's ECO figures from its second sign-off of that build), with release 1.3's beside those that moved. The clock figures and the stage balance read the extraction scaled as sign-off's, and release 1.3's column gives them on its layout, rebuilt by the working build of 0783865:
 
 | figure | limit or target | release 1.4 | release 1.3 |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Release 1.4 figures, with release 1.3's beside those that moved. Sign-off's figu
 | scan shift simulation | every chain at its length | 8 chains, 774 shifts, chain 7 at 242 flops | chain 7 at 240 flops |
 | cells added, removed, resized or moved; nets rerouted | none; | none; 42 | |
 | spare cells used | | 16 of 748 | |
-| mutants, all / control | 85% / 70% | 86.7% / 90.0% | |
+| mutants, all / control | 85% / 70% | 86.7% / 90.0% (83.3% in the release run's first ECO sign-off, one proof cut off) | |
 | coverage, lines / branches | 90% | 100% / 99.46% | 100% / 99.45% |
 | planted faults in the flags | each fails a run | 5 of 5 | |
 | DRC, LVS, antennas, equiv (against the patched RTL's synthesis), rtl, frozen (release 1.3's cells, places, fill, pins, outline and layers above Metal5) | clean | clean | |
