@@ -61,7 +61,7 @@ Open:
 - The flags hang on a spare `sg13g2_buf_4` on `net12172`, above the delay buffers that pad the handshake clusters, since no ungated cluster with room lay within a cluster's span. They are clocked 0.565 ns ahead of the mean of the other `s_axil_aclk` registers at the slow corner, which raises `s_axil_aclk`'s port skew from 0.066 to 0.565 ns (limit 0.6 ns) and takes a delay cell on the scan hop. A tap below the delay buffers, tried on a scratch build, clocked the flags with the others and gave +0.138 ns of hold through the change, but moved 228 endpoints away from the change by more than 10 ps, and was not taken.
 - The idle ratio rose from 6.45% to 6.54% of the busy power (+1.4% of the figure), above the 1% aimed at, and the busy power fell by 1.0%.
 - The flags keep their spare names, so the floorplan and scan check counts them among the skipped spares and not among the scan flops.
-- From release 1.3, still open: the clk register skew (0.485 ns at sign-off's slow corner against the aim of 0.36 ns) and the stage balance (1.432 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit: make signoff and make test give the command 4 cores, yet the proof of `u_finalize.increment_5` stuck at 1 was cut off once more on 4 cores in the release run of 0783865 (25 of 30 caught) and passed when the same sign-off ran again.
+- From release 1.3, still open: the clk register skew (0.485 ns at sign-off's slow corner against the aim of 0.36 ns) and the stage balance (1.432 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit: make signoff and make test give the command 4 cores, yet the proof of `u_finalize.increment_5` stuck at 1 was cut off on 4 cores in the release run's first ECO sign-off and in two make test runs of this session (25 of 30 caught, against 85%), and decided equivalent in the other runs (26 of 30). The item `all` of the mutant check of both configurations therefore stands in signoff/pending as a `tool:` row, so that a cut-off proof gives SIGNOFF OPEN instead of FAIL; no own check stands in for it, since an own proof of a mutant would repeat the command's check.
 
 ## Using the repository
 
