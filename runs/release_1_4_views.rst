@@ -85,7 +85,7 @@ Release run
 
 Commit 0783865 was cloned from the working repository into an empty folder and built with ``taskset -c 0-7 make signoff RELEASE=1 FLOW_CPUS=3-6 ROUTE_CPUS=0-7 SIGNOFF_JOBS=4``, from 19:55 to 23:20 UTC, beside a working build and a CI run for the first 70 minutes. The flow wrote release 1.3's base DEF (``7c49f376...``), ``make eco`` passed its base check and wrote d88339e's ECO DEF (``e76fa8db...``) and GDS (``143bf1db...``), and the working build of 0783865 wrote the same files and the same hand-off set, file for file.
 
-The base's sign-off gave SIGNOFF PASS with ``--release``. The ECO's failed the mutant draw alone: 25 of 30 caught, under the 85% bar, because the proof of ``u_finalize.increment_5`` stuck at 1 (mutant 22) was cut off by the command's 20-second CPU limit (its proof log is empty), while the base's run of the same make signoff proved that mutant equivalent and caught 26 of 30. A second ``signoff run signoff/daisy_dmas_eco.toml -j 4 --release`` on the same build folder, with its own ``--out``, gave SIGNOFF PASS (30 passed; setup +1.2913 ns, hold +0.060133 ns, power 63.365 mW, as the record). Clean-clone make test runs of 0783865 (no core count given) and 9df4949 (4 cores, an idle machine) had the same proof cut off, and one of 91ee599 (4 cores, beside this run) did not. The item ``all`` of the mutant check of both configurations now stands in signoff/pending as a ``tool:`` row (eb948a5), which this run did not have. The summary's judgement against signoff/pending fails the run on the unlisted ECO sign-off failure, and make signoff exits 2. From ``build/eco/reports/own_checks.txt``:
+The base's sign-off gave SIGNOFF PASS with ``--release``. The ECO's failed the mutant draw alone: 25 of 30 caught, under the 85% bar, because the proof of ``u_finalize.increment_5`` stuck at 1 (mutant 22) was cut off by the command's 20-second CPU limit (its proof log is empty), while the base's run of the same make signoff proved that mutant equivalent and caught 26 of 30. A second ``signoff run signoff/daisy_dmas_eco.toml -j 4 --release`` on the same build folder, with its own ``--out``, gave SIGNOFF PASS (30 passed; setup +1.2913 ns, hold +0.060133 ns, power 63.365 mW, as the record). Clean-clone make test runs of 0783865 (no core count given), 9df4949 and eb948a5 (4 cores, an idle machine) had the same proof cut off, and one of 91ee599 (4 cores, beside this run) did not. The item ``all`` of the mutant check of both configurations now stands in signoff/pending as a ``tool:`` row (eb948a5), which this run did not have. With them, make test passed in a clean clone of eb948a5 with an empty HOME in 15.9 minutes on 7 cores, with that proof cut off again (SIGNOFF PARTIAL, mutants open). The summary's judgement against signoff/pending fails the run on the unlisted ECO sign-off failure, and make signoff exits 2. From ``build/eco/reports/own_checks.txt``:
 
 .. code-block:: text
 

@@ -61,7 +61,7 @@ Open:
 - The flags hang on a spare `sg13g2_buf_4` on `net12172`, above the delay buffers that pad the handshake clusters, since no ungated cluster with room lay within a cluster's span. They are clocked 0.565 ns ahead of the mean of the other `s_axil_aclk` registers at the slow corner, which raises `s_axil_aclk`'s port skew from 0.066 to 0.565 ns (limit 0.6 ns) and takes a delay cell on the scan hop. A tap below the delay buffers, tried on a scratch build, clocked the flags with the others and gave +0.138 ns of hold through the change, but moved 228 endpoints away from the change by more than 10 ps, and was not taken.
 - The idle ratio rose from 6.45% to 6.54% of the busy power (+1.4% of the figure), above the 1% aimed at, and the busy power fell by 1.0%.
 - The flags keep their spare names, so the floorplan and scan check counts them among the skipped spares and not among the scan flops.
-- From release 1.3, still open: the clk register skew (0.485 ns at sign-off's slow corner against the aim of 0.36 ns) and the stage balance (1.432 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit: make signoff and make test give the command 4 cores, yet the proof of `u_finalize.increment_5` stuck at 1 was cut off on 4 cores in the release run's first ECO sign-off and in two make test runs of this session (25 of 30 caught, against 85%), and decided equivalent in the other runs (26 of 30). The item `all` of the mutant check of both configurations therefore stands in signoff/pending as a `tool:` row, so that a cut-off proof gives SIGNOFF OPEN instead of FAIL; no own check stands in for it, since an own proof of a mutant would repeat the command's check.
+- From release 1.3, still open: the clk register skew (0.485 ns at sign-off's slow corner against the aim of 0.36 ns) and the stage balance (1.432 ns against 0.7 ns) (runs/spare_base.rst); the spares at 2.75% of the placed standard cells; the frozen start of the base holding release 1.2's rows and SRAM macros; a spare tie net routed through a pin's shape, moved by the open-net stage with the router's cause not traced; Liberty views without on-chip variation; `.odb` files that differ between builds whose DEFs are the same; the tie cells that scan stitching deletes; no RTL clock enable in the sequencer; and the sign-off command's mutant proofs under a CPU-time limit: make signoff and make test give the command 4 cores, yet the proof of `u_finalize.increment_5` stuck at 1 was cut off on 4 cores in the release run's first ECO sign-off and in three make test runs (25 of 30 caught, against 85%), and decided equivalent in the other runs (26 of 30). The item `all` of the mutant check of both configurations therefore stands in signoff/pending as a `tool:` row, so that a cut-off proof gives SIGNOFF OPEN instead of FAIL; no own check stands in for it, since an own proof of a mutant would repeat the command's check.
 
 ## Using the repository
 
@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants -j 4` (4 cores, as make signoff gives the mutant proofs), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), the pending-list cases (`make pending-cases`), and the early sign-off run on the placed database. It took 13.9 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores shared with a layout build (commit 91ee599).
+It runs the model tests, `signoff run signoff/daisy_dmas.toml --only lock,design,bench,coverage,mutants -j 4` (4 cores, as make signoff gives the mutant proofs), the flow through global placement with its constraint, macro, supply and floorplan checks (`make ci-flow`), the checks on their bad inputs (`make flow-cases`), the 512-tile frame on the RTL (`make frame-bench`), the patched copy's model tests and `signoff run signoff/daisy_dmas_eco.toml --only lock,design,bench` on it (`make eco-test`), the pending-list cases (`make pending-cases`), and the early sign-off run on the placed database. It took 15.9 minutes from an empty build folder in a clean clone with an empty HOME, on seven cores of an idle machine (commit eb948a5).
 
 `make signoff` builds release 1.3's layout from a clean checkout (`make route`) and runs `signoff run signoff/daisy_dmas.toml`, whose frozen table holds the outline, ports, pins and pin order to release 1.2's (signoff/release_1_2_floorplan.def, written by `flow/frozen_floorplan.py`). It then makes the release 1.4 change on that layout (`make eco`: the check of the base's final DEF against release 1.3's sha256, the patched copy in `build/eco/src`, its synthesis for the equivalence check, the metal-only stage `flow/eco_flags.py`, fill, GDS and the spare check against the change table), runs `signoff run signoff/daisy_dmas_eco.toml`, whose frozen table holds release 1.3's cells, places, fill, pins, outline and the layers above Metal5, and runs the project's own checks on the ECO layout (scan shift simulation, four-state simulation, lane latency, idle power at three corners, stage balance, clock report, the correlation table, floorplan and scan check, the hand-off set with its read-back checks, the 512-tile frame on the patched copy, the clone record, timing through the change and the margins away from it). It closes with their table and the hand-off files with their sizes and sha256 in `build/eco/reports/own_checks.txt`, and judges the table against signoff/pending (`flow/pending_rows.py`): a failing check without its row, or a row whose check passed, fails the run, and a run whose every failure has its row ends with "OPEN, not signed off". `make signoff RECORD=1` also writes the runs' figures to runs/signoff.csv, and `RELEASE=1` holds the runs to the sign-off command's release bars. Every stage writes a database and reruns only when the content of its inputs changes.
 
